@@ -1,0 +1,26 @@
+// Shared sizes of the lane and the top
+package gce_pkg;
+
+  // Histogram
+  localparam int HIST_BINS = 64;
+  localparam int HIST_SLICES = HIST_BINS / 8;
+  localparam int BIN_WIDTH = 7;
+  localparam int COUNT_WIDTH = 8;
+
+  // Chunk and tile
+  localparam int LANES = 8;
+  localparam int BEATS_PER_CHUNK = 64;
+  localparam int CHUNKS_PER_TILE = 16;
+  localparam int POSITION_WIDTH = 7;
+  localparam int OFFSET_WIDTH = 10;
+
+  // Beat kinds on the lane ingress
+  localparam logic KIND_GRADIENT = 1'b0;
+  localparam logic KIND_FILL = 1'b1;
+
+  // Beat kinds on m_axis_tuser
+  localparam logic [1:0] EGRESS_HEADER = 2'd0;
+  localparam logic [1:0] EGRESS_ENTRIES = 2'd1;
+  localparam logic [1:0] EGRESS_DRAIN = 2'd2;
+
+endpackage
