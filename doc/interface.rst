@@ -30,7 +30,7 @@ Terms
    * - offset
      - an element's place in its chunk, seen from the top: 16 x beat + 2 x lane + j (10 bits)
    * - ``HIST_BINS``
-     - histogram bins per lane, 64, fixed in ``gce_pkg``
+     - histogram bins per lane, 96, fixed in ``gce_pkg``
    * - ``B``
      - short for ``HIST_BINS`` in formulas
 
@@ -312,7 +312,7 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x6CE0_4001
+     - 0x6CE0_6001
      - ``[31:16]`` 0x6CE0, ``[15:8]`` ``HIST_BINS``, ``[7:0]`` version 1
    * - 0x04
      - ``CONTROL``
