@@ -1,0 +1,172 @@
+=========================
+bannu-gce design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported the faults that they could show. A second review covered the
+plan after those fixes. Each row gives the failing case, its severity, the fix
+or the reason for none, and the bench run, sign-off check or script that
+covers it. Serious faults lose data, hang the engine or miss a target.
+
+The plan's review
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - 1
+     - Egress storage sized only for the entries in flight cannot keep 16
+       elements a cycle at 25% density. Two adjacent chunks with all 512
+       entries in 32 consecutive rows leave over 350 entries waiting, the
+       second pass falls behind by more than the chunk buffer's free rows,
+       and ingress drops to 10 to 14 elements a cycle.
+     - serious
+     - Fixed. The top queues compact 26-bit records (BF16 value and 10-bit
+       offset) and forms the 32-bit index itself, and the specification
+       derives the queue depth.
+     - clustered, workload (ingress rate goal)
+   * - 2
+     - With one threshold register a lane judges the tail of chunk n against
+       chunk n+1's threshold. At 39% density the second pass of chunk n is at
+       row 47 when the next threshold arrives, and the header count no longer
+       matches the entries sent.
+     - serious
+     - Fixed. Each lane keeps two threshold registers by chunk parity.
+     - backpressure
+   * - 3
+     - Beats already on the way to a lane are lost when it lowers its ready.
+       The level reaches the top about four cycles later, with about seven
+       beats in the relays and room for one.
+     - serious
+     - Fixed. A lane lowers ``ingress_ready`` while fewer than
+       ``INGRESS_SLACK`` = 8 rows are free, and the top's skid buffer covers
+       ``s_axis``.
+     - backpressure
+   * - 4
+     - The threshold scan never ends when the merged total stays below
+       ``TOP_K``, for example with ``TOP_K`` above 1,024. No threshold
+       returns and ingress stops for good.
+     - serious
+     - Fixed. The scan ends at bin 0 with the total reached as the count.
+       ``TOP_K`` = 0 sends nothing, a value above 1,024 acts as 1,024, and a
+       lane counts only the sums that it may send.
+     - kvalues
+   * - 5
+     - A ``BIN_BASE`` write at row 32 of a second pass bins the rest of the
+       chunk two bins lower. The lanes send 128 entries behind a header of 256
+       and the packer waits for entries that never come.
+     - serious
+     - Fixed. The configuration is captured per chunk at its first beat,
+       cleared only by the core reset, and a write applies from the next
+       chunk.
+     - csr_midtile, resets
+   * - 6
+     - Clock-gated histogram banks get no clock edge during the synchronous
+       reset, so their 1,024 count flops are unknown after power-up and stale
+       after a reset in mid-traffic.
+     - serious
+     - Fixed. A clock gate's enable includes its domain's reset.
+     - four-state reset simulation script, core_reset
+   * - 7
+     - A finite sum from 0x7F7F8000 to 0x7F7FFFFF rounds to BF16 infinity.
+       The residual becomes minus infinity and then NaN at the next step.
+     - serious
+     - Fixed. Such a sum is sent as the largest finite BF16 of its sign.
+     - fp_edges
+   * - 8
+     - A spare histogram bit driven by a tie cell has no timed path through
+       the top. After the late change it would be a new, unrepaired path of
+       about 375 um on a frozen top.
+     - minor
+     - Fixed. The lane drives the bit from a kept register whose input is
+       tied low.
+     - flat timing script on the frozen design
+   * - 9
+     - A reset synchronizer on the AXI4-Lite side keeps ``s_axil_bvalid``
+       high for two or three ``clk_ctl`` cycles into the reset.
+     - minor
+     - Fixed. ``s_axil_aresetn`` is applied on ``clk_ctl`` edges and timed as
+       an AXI4-Lite input, and the valid outputs fall at the first edge.
+     - resets (protocol assertions)
+   * - 10
+     - Two unshared clock trees of about 440 ps cannot be matched closely.
+       5% derates leave about 44 ps of skew each way on the crossing paths.
+     - minor
+     - Fixed. The ``clk_ctl`` tree is padded towards ``clk``'s latency and
+       hold repair covers the rest on the crossing registers.
+     - sign-off setup and hold at SS and FF
+   * - 11
+     - The loop length depends on ``HIST_BINS``, from 22 to 28 cycles.
+     - minor
+     - Fixed. The loop is stated as 16 + ``HIST_BINS``/8 cycles, with
+       ``HIST_BINS`` a multiple of 8.
+     - workload (loop length measured)
+   * - 12
+     - Counted from the clock pin, egress data reaches the pins about 560 ps
+       after the edge and misses the 425 ps output delay.
+     - minor
+     - Not a fault as stated. Port budgets count from the mean clock arrival
+       at the port registers, and the integration notes give that latency.
+       ``clk`` was moved under the spine's centre, which shortens its trunk by
+       about 300 um.
+     - sign-off port budgets and slack
+
+A second review
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - 13
+     - With ``TOP_K`` = 4 and ``m_axis_tready`` low for 1,000 cycles, chunks
+       keep passing their thresholds. Two header records kept by parity are
+       overwritten while earlier chunks still wait in the egress queue.
+     - serious
+     - Fixed. Headers go into an in-order queue of 8, and the top holds the
+       threshold while the queue is full, which back-pressures ingress.
+     - header_stall
+   * - 14
+     - The chunk buffer's free rows absorb a 25% burst only once, because the
+       second pass runs at one row a cycle and never catches up. The next
+       burst stalls ingress.
+     - serious
+     - Fixed. The record queue is sized for the burst with no credit for
+       chunk-buffer slack, and the share in flight is bounded by the entry
+       counts already known.
+     - clustered, workload (ingress rate goal)
+   * - 15
+     - The first pass of chunk n+2 replaces the bin base that chunk n's second
+       pass still uses, since both have the same parity.
+     - serious
+     - Fixed. The configuration is kept in four copies by chunk number mod 4.
+     - binbase_change
+   * - 16
+     - Nothing orders a drain or a fill against pending write-backs. A drain
+       can read residuals that an earlier chunk has not yet written, and a
+       fill can be overwritten by one.
+     - serious
+     - Fixed. A drain waits until earlier chunks have written back and left
+       egress, a fill waits until the lanes are idle, and the drain command's
+       write response follows its registration in the core.
+     - fill_drain
+
+The reviewers also checked these and found them sound: the element-to-lane
+mapping and index range, the row mapping of both memories, the single-port
+schedule of the residual macros, one read and one write a cycle on the chunk
+buffer, the loop sum and count widths, uniform 25% egress at 53 of 64 beats,
+the fill and drain rates, the lane outline and a row of four lanes, pin
+density on the lane edge and the south edge, spine routing demand, AXI4-Lite
+slack and the IR split.
