@@ -1,0 +1,91 @@
+{
+  "top": "gce_lane",
+  "files": [
+    "rtl/gce_pkg.sv",
+    "rtl/gce_bf16_round.sv",
+    "rtl/gce_bin_index.sv",
+    "rtl/gce_clock_gate.sv",
+    "rtl/gce_fp32_add.sv",
+    "rtl/gce_lane.sv",
+    "rtl/gce_lane_histogram.sv",
+    "rtl/gce_lane_residual.sv",
+    "rtl/gce_sram_chunk.sv",
+    "rtl/gce_sram_residual.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "gce_tb",
+    "files": [
+      "rtl/gce_reset_sync.sv",
+      "rtl/gce_top.sv",
+      "rtl/gce_top_compact.sv",
+      "rtl/gce_top_control.sv",
+      "rtl/gce_top_csr.sv",
+      "rtl/gce_top_header_queue.sv",
+      "rtl/gce_top_ingress.sv",
+      "rtl/gce_top_merge.sv",
+      "rtl/gce_top_packer.sv",
+      "rtl/gce_top_record_queue.sv",
+      "rtl/gce_top_relay.sv",
+      "tb/gce_tb_axil_check.sv",
+      "tb/gce_tb_stream_check.sv",
+      "tb/gce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=clustered",
+      "+test=backpressure",
+      "+test=kvalues",
+      "+test=csr_midtile",
+      "+test=core_reset",
+      "+test=fp_edges",
+      "+test=fill_drain",
+      "+test=framing",
+      "+test=binbase_change",
+      "+test=resets",
+      "+test=header_stall"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gce_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_elements_per_cycle",
+    "claimed": 16.0
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gce_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
