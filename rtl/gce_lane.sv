@@ -442,17 +442,32 @@ module gce_lane
                      && !write_valid && !drain_request && !drain_active && !drain_valid[1] && !drain_valid[2];
   end
 
+  // Assertion enable
+  // The checks start after a reset that was high at two edges in a row,
+  // because a random start can raise the reset register for one edge alone
+  // while the relays in front of the lane still hold random values. Only the
+  // assertions read the flag, so synthesis drops it.
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset && reset_q)
+      checking <= 1'b1;
+  end
+
   // The first pass of one chunk and the write-back of another share no macro
-  single_port: assert property (@(posedge clk) disable iff (reset_q)
+  single_port: assert property (@(posedge clk) disable iff (reset_q || !checking)
     !(residual_read && residual_write && residual_read_macro == residual_write_macro));
 
   // Assumptions on the top
-  row_free: assert property (@(posedge clk) disable iff (reset_q) occupancy_next <= 8'(CHUNK_ROWS));
-  threshold_in_order: assert property (@(posedge clk) disable iff (reset_q)
+  row_free: assert property (@(posedge clk) disable iff (reset_q || !checking)
+    occupancy_next <= 8'(CHUNK_ROWS));
+  threshold_in_order: assert property (@(posedge clk) disable iff (reset_q || !checking)
     !(threshold_arrived && threshold_pending[threshold_slot]));
-  fill_when_idle: assert property (@(posedge clk) disable iff (reset_q)
+  fill_when_idle: assert property (@(posedge clk) disable iff (reset_q || !checking)
     !(fill && (occupancy != '0 || drain_active || write_valid)));
-  drain_when_idle: assert property (@(posedge clk) disable iff (reset_q)
+  drain_when_idle: assert property (@(posedge clk) disable iff (reset_q || !checking)
     !(drain_request && (occupancy != '0 || in_valid || drain_active || write_valid)));
 
 endmodule

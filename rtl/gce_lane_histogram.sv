@@ -114,7 +114,24 @@ module gce_lane_histogram
   always_ff @(posedge clk)
     histogram_spare <= 1'b0;
 
+  // Assertion enable
+  // The checks start after the first edge that samples the reset high. The
+  // disable term also holds the reset one edge longer, because a simulator may
+  // read it after the flops of that edge have moved. Only the assertions read
+  // these flags, so synthesis drops them.
+  logic reset_delayed;
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_delayed <= reset;
+    if (reset)
+      checking <= 1'b1;
+  end
+
   // A bank is read out long before the chunk after next counts into it
-  bank_apart: assert property (@(posedge clk) disable iff (reset) !(count_valid && reading && count_bank == read_bank));
+  bank_apart: assert property (@(posedge clk) disable iff (reset || reset_delayed || !checking)
+    !(count_valid && reading && count_bank == read_bank));
 
 endmodule

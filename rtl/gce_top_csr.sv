@@ -221,7 +221,9 @@ module gce_top_csr
   end
 
   always_ff @(posedge clk_ctl) begin
-    if (take_read) begin
+    if (reset) begin
+      s_axil_rdata <= '0;
+    end else if (take_read) begin
       s_axil_rdata <= read_value;
     end
   end

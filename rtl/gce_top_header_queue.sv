@@ -125,7 +125,24 @@ module gce_top_header_queue
 
   assign sent_count = send ? send_entry[1 +: 11] : 11'd0;
 
+  // Assertion enable
+  // The checks start after the first edge that samples the reset high. The
+  // disable term also holds the reset one edge longer, because a simulator may
+  // read it after the flops of that edge have moved. Only the assertions read
+  // these flags, so synthesis drops them.
+  logic reset_delayed;
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_delayed <= core_reset;
+    if (core_reset)
+      checking <= 1'b1;
+  end
+
   // A push into a full storage would overwrite a waiting header
-  assert property (@(posedge clk) disable iff (core_reset) !(push && 32'(waiting) + 32'(held) == ENTRIES));
+  storage_free: assert property (@(posedge clk) disable iff (core_reset || reset_delayed || !checking)
+    !(push && 32'(waiting) + 32'(held) == ENTRIES));
 
 endmodule

@@ -100,13 +100,23 @@ module gce_top_ingress
   end
 
   // Skid buffer
-  logic [255:0] entry_data [2];
-  logic         entry_kind [2];
-  logic         entry_first [2];
-  logic         entry_odd [2];
-  logic [3:0]   entry_chunk [2];
-  logic         write_slot;
-  logic         read_slot;
+  // The j = 1 cycle of the last fill pair holds the dispatch register while a
+  // gradient beat arrives, so the gradients after a fill keep one beat more in
+  // the buffer than the fill did. We give it three entries and lower tready at
+  // two while the newest beat is a fill beat, so the third is free for that beat.
+  localparam int ENTRIES = 3;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(ENTRIES - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  logic [255:0] entry_data [ENTRIES];
+  logic         entry_kind [ENTRIES];
+  logic         entry_first [ENTRIES];
+  logic         entry_odd [ENTRIES];
+  logic [3:0]   entry_chunk [ENTRIES];
+  logic [1:0]   write_slot;
+  logic [1:0]   read_slot;
   logic [1:0]   held;
   logic [1:0]   held_next;
   logic         pop;
@@ -115,12 +125,12 @@ module gce_top_ingress
   assign beat_first = s_axis_tuser ? (fill_count == 11'd1) : (gradient_count[5:0] == 6'd0);
 
   // Entries carry no reset, so their gates do not take the core reset.
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_slot
     logic gated_clk;
 
     gce_clock_gate u_gate (
       .clk         (clk),
-      .enable      (keep && write_slot == 1'(slot)),
+      .enable      (keep && write_slot == 2'(slot)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -146,19 +156,30 @@ module gce_top_ingress
     assign entry_chunk[slot] = chunk;
   end
 
+  // Occupancy and tready
+  logic       newest_fill;
+  logic       newest_fill_next;
+  logic [1:0] held_limit;
+
   assign held_next = held + 2'(keep) - 2'(pop);
+  assign newest_fill_next = keep ? s_axis_tuser : newest_fill;
+  assign held_limit = newest_fill_next ? 2'(ENTRIES - 2) : 2'(ENTRIES - 1);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      write_slot <= '0;
+      read_slot <= '0;
       held <= '0;
+      newest_fill <= 1'b0;
       ready_register <= 1'b0;
     end else begin
-      write_slot <= write_slot ^ keep;
-      read_slot <= read_slot ^ pop;
+      if (keep)
+        write_slot <= next_slot(write_slot);
+      if (pop)
+        read_slot <= next_slot(read_slot);
       held <= held_next;
-      ready_register <= open_next && (held_next != 2'd2);
+      newest_fill <= newest_fill_next;
+      ready_register <= open_next && (held_next <= held_limit);
     end
   end
 

@@ -1,4 +1,4 @@
-// Simulation model of the 256x64 single-port RAM macro
+// Simulation model of the 256x64 single-port RAM macro, whose read data is X after a write or an idle cycle
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -15,7 +15,6 @@ module fakeram_256x64 (
       memory[addr_in] <= wd_in;
   end
 
-  // Read data is unknown after a write or an idle cycle
   always_ff @(posedge clk) begin
     if (ce_in && !we_in)
       rd_out <= memory[addr_in];
