@@ -91,6 +91,7 @@
   "spec": "doc/specification.rst",
   "model": "model/gce_model.py",
   "macros": [
+    "gce_lane",
     "fakeram_256x64",
     "fakeregfile_128x64"
   ],

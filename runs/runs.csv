@@ -1,0 +1,6 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+lane_route_1,lane,routed and filled,50.9,0,5.2,0,0,2093.7,51350a0-dirty
+lane_route_2,lane,routed and filled,69.0,0,5.0,0,0,2094.7,51350a0-dirty
+lane_route_3,lane,routed and filled,62.2,0,11.7,0,0,2149.5,51350a0-dirty
+lane_route_4,lane,routed and filled,62.2,0,11.7,0,0,2149.5,51350a0-dirty
+lane_route_5,lane,routed and filled,62.2,0,11.7,0,0,2149.5,423f145-dirty

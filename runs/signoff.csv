@@ -1,0 +1,14 @@
+name,figure,value
+gce_lane,bench_ingress_elements_per_cycle,16
+gce_lane,cell_area_um2,2149.47
+gce_lane,core_area_um2,9039.16
+gce_lane,die_area_um2,9185.55
+gce_lane,excepted_endpoints,0
+gce_lane,exceptions,2
+gce_lane,hold_slack_ns,0.011681
+gce_lane,period_ns,0.943
+gce_lane,power_mw,40.567
+gce_lane,setup_slack_ns,0.062176
+gce_lane,synth_cells,11297
+gce_lane,timed_endpoints,11698
+gce_lane,wire_length_um,90524.5

@@ -1,0 +1,119 @@
+# Checks of our own beside sign-off
+
+.PHONY: check-all check-all-bad \
+        check-reset-x check-scan-shift check-slvt-share check-lane-channels check-lane-utilization \
+        check-histogram-loop check-flat-timing check-flat-timing-lane \
+        check-reset-x-bad check-scan-shift-bad check-slvt-share-bad check-lane-channels-bad \
+        check-lane-utilization-bad check-histogram-loop-bad check-flat-timing-bad
+
+include tools/sim.mk
+
+CHECKS := build/checks
+CHECK_SCRIPTS := scripts/checks
+CHECK_CASES := tests/cases/checks
+CHECK_JOBS := 3
+CHECK_SIM := --simulator '$(SIM_COMMAND)'
+CHECK_TIMER := sta -no_splash -exit
+
+# Inputs, newest first where a later stage replaces an earlier one
+LANE_NETLISTS := build/lane/final.v build/lane/6_scan_stitch.v
+TOP_NETLISTS := build/top/final.v build/top/6_scan_stitch.v
+TOP_PLACED := build/top/final.def build/top/7_detail_place.def
+
+# Commands
+CHECK_reset-x := python3 $(CHECK_SCRIPTS)/reset_x.py $(CHECK_SIM) --out $(CHECKS)/reset_x
+
+CHECK_scan-shift := python3 $(CHECK_SCRIPTS)/scan_shift.py $(CHECK_SIM) \
+    --netlist-option='$(SIM_NETLIST_OPTIONS) $(SIM_SHIFT_OPTIONS)' --level lane --level top \
+    $(LANE_NETLISTS:%=--lane-netlist %) $(TOP_NETLISTS:%=--top-netlist %) --out $(CHECKS)/scan_shift
+
+CHECK_slvt-share := python3 $(CHECK_SCRIPTS)/slvt_share.py --level lane=build/lane/final.v --level top=build/top/final.v
+
+CHECK_lane-channels := python3 $(CHECK_SCRIPTS)/lane_channels.py $(TOP_PLACED:%=--layout %) \
+    --lef build/lane/views/gce_lane.lef
+
+CHECK_lane-utilization := python3 $(CHECK_SCRIPTS)/lane_utilization.py \
+    --floorplan build/lane/1_floorplan.def --summary build/lane/synth/summary.txt
+
+CHECK_histogram-loop := python3 $(CHECK_SCRIPTS)/histogram_loop.py $(CHECK_SIM) --bound 40 \
+    --out $(CHECKS)/histogram_loop
+
+CHECK_flat-timing := python3 $(CHECK_SCRIPTS)/flat_timing.py --timer '$(CHECK_TIMER)' --jobs $(CHECK_JOBS) \
+    --top gce_top --top-netlist build/top/final.v --top-spef 'build/top/views/gce_top_{corner}.spef' \
+    --lane-netlist build/lane/final.v --lane-netlist build/lane/views/gce_lane.v \
+    --lane-spef 'build/lane/views/gce_lane_{corner}.spef' \
+    --mode func=constraints/gce_top_func.sdc --mode shift=constraints/gce_top_shift.sdc --out $(CHECKS)/flat
+
+CHECK_NAMES := reset-x scan-shift slvt-share lane-channels lane-utilization histogram-loop flat-timing
+
+# The same commands on bad inputs
+BAD_reset-x := python3 $(CHECK_SCRIPTS)/reset_x.py $(CHECK_SIM) \
+    --replace rtl/gce_top_control.sv=$(CHECK_CASES)/reset_x_bad.sv --out $(CHECKS)/bad/reset_x
+
+# Netlists are not kept in the repository, so the cut copy is made from the built lane
+BAD_scan-shift := python3 $(CHECK_CASES)/scan_shift_cut.py --netlist $(firstword $(wildcard $(LANE_NETLISTS)) \
+        $(firstword $(LANE_NETLISTS))) --out $(CHECKS)/bad/scan_shift/gce_lane_cut.v && \
+    python3 $(CHECK_SCRIPTS)/scan_shift.py $(CHECK_SIM) \
+    --netlist-option='$(SIM_NETLIST_OPTIONS) $(SIM_SHIFT_OPTIONS)' --level lane \
+    --lane-netlist $(CHECKS)/bad/scan_shift/gce_lane_cut.v --out $(CHECKS)/bad/scan_shift
+
+BAD_slvt-share := python3 $(CHECK_SCRIPTS)/slvt_share.py --level bad=$(CHECK_CASES)/slvt_share_bad.v
+
+BAD_lane-channels := python3 $(CHECK_SCRIPTS)/lane_channels.py --layout $(CHECK_CASES)/lane_channels_bad.def \
+    --lef build/lane/views/gce_lane.lef
+
+BAD_lane-utilization := python3 $(CHECK_SCRIPTS)/lane_utilization.py \
+    --floorplan $(CHECK_CASES)/lane_utilization_bad.def --summary build/lane/synth/summary.txt
+
+BAD_histogram-loop := python3 $(CHECK_SCRIPTS)/histogram_loop.py $(CHECK_SIM) --bound 20 \
+    --out $(CHECKS)/bad/histogram_loop
+
+# The routed top is not needed here: the lane alone is timed against an SDC with a 300 ps clock
+BAD_flat-timing := python3 $(CHECK_SCRIPTS)/flat_timing.py --name flat-timing-bad --timer '$(CHECK_TIMER)' \
+    --jobs $(CHECK_JOBS) --top gce_lane --lane-netlist build/lane/final.v \
+    --lane-spef 'build/lane/views/gce_lane_{corner}.spef' --mode func=$(CHECK_CASES)/flat_timing_bad.sdc \
+    --out $(CHECKS)/bad/flat
+
+# Flat timing of the lane alone with its own constraints, a trial of the flat
+# timing script while the routed top does not exist
+CHECK_flat-timing-lane := python3 $(CHECK_SCRIPTS)/flat_timing.py --name flat-timing-lane \
+    --timer '$(CHECK_TIMER)' --jobs $(CHECK_JOBS) --top gce_lane --lane-netlist build/lane/final.v \
+    --lane-spef 'build/lane/views/gce_lane_{corner}.spef' \
+    --mode func=constraints/gce_lane_func.sdc --mode shift=constraints/gce_lane_shift.sdc --out $(CHECKS)/flat_lane
+
+# Targets
+$(CHECK_NAMES:%=check-%) check-flat-timing-lane: check-%:
+	@mkdir -p $(CHECKS)
+	$(CHECK_$*)
+
+# A bad-input run passes when its check fails with a figure, which shows that
+# the check judged the input rather than stopping short of it.
+define bad_run
+( { export CHECK_FIGURES=$(CHECKS)/bad/figures.txt; $(BAD_$(1)); } > $(CHECKS)/bad/$(1).log 2>&1; status=$$?; \
+  cat $(CHECKS)/bad/$(1).log; \
+  if [ $$status -eq 0 ]; then echo "$(1): passed on its bad input"; exit 1; fi; \
+  if ! grep -Eq '^CHECK \S+ FAIL -?[0-9]' $(CHECKS)/bad/$(1).log; then \
+      echo "$(1): failed on its bad input without a figure"; exit 1; fi; \
+  echo "$(1): failed on its bad input, as it must" )
+endef
+
+$(CHECK_NAMES:%=check-%-bad): check-%-bad:
+	@mkdir -p $(CHECKS)/bad
+	@$(call bad_run,$*)
+
+# Every check, then a count; a failure does not stop the ones after it
+check-all:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/figures.txt
+	@failed=0; \
+	$(foreach check,$(CHECK_NAMES),echo "== $(check)"; $(CHECK_$(check)) || failed=$$((failed + 1));) \
+	echo "checks: $$(( $(words $(CHECK_NAMES)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-all-bad:
+	@mkdir -p $(CHECKS)/bad
+	@rm -f $(CHECKS)/bad/figures.txt
+	@failed=0; \
+	$(foreach check,$(CHECK_NAMES),echo "== $(check) on its bad input"; $(call bad_run,$(check)) || failed=$$((failed + 1));) \
+	echo "bad inputs: $$(( $(words $(CHECK_NAMES)) - failed )) failed as they must, $$failed did not"; \
+	test $$failed -eq 0
