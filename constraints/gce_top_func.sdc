@@ -60,9 +60,11 @@ set_output_delay {*}$control -max 850 $control_out
 set_output_delay {*}$control -min 0 $control_out
 
 # Scan ports
-# The chains carry no functional data, so their ports leave the whole period to the block.
-set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# The chains carry no functional data, so their ports get the lane's own share of the period.
+set_input_delay {*}$core -max 377 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 377 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Core reset
 # rst_n may assert at any time and feeds only its synchronizer. Its zero input

@@ -15,6 +15,20 @@ sdc = ["constraints/gce_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/gce_top_shift.sdc"]
 
+# Scan ports carry no functional data, so in functional mode they get 40% of the period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
+# Shift mode runs every clock at 5 ns, and the tester gets 40% of it at each port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "gce_lane"
 lef = "build/lane/views/gce_lane.lef"
