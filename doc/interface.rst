@@ -418,8 +418,11 @@ values bit for bit.
 Lane ports
 ==========
 
-Every lane port is registered inside the lane. ``clk`` and ``reset`` aside,
-the ports sit on the lane's south edge in the order of this table.
+Every data and control port of the lane is registered inside the lane.
+``scan_en`` drives the scan-enable buffer tree and ``scan_out`` leaves the
+last flop of its chain through a buffer. All ports, ``clk`` and ``reset``
+included, sit on the lane's south edge in the order of this table, from west
+to east.
 
 .. list-table::
    :header-rows: 1
@@ -549,6 +552,15 @@ Timing at the ports
    * - ``s_axil_``, ``s_axil_aresetn``
      - 850 ps of 1,886
      - 850 ps of 1,886
+   * - ``scan_in``, ``scan_out``, functional mode
+     - 377 ps
+     - 377 ps
+   * - every port, shift mode (5 ns)
+     - 2,000 ps
+     - 2,000 ps
+
+``rst_n`` has no budget. It must reach its synchronizer within one core period
+and has no hold check, because it may assert at any time.
 
 Port delays count from the mean clock arrival at the port registers. The
 integration notes give that latency.

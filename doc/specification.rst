@@ -82,64 +82,103 @@ Lane
 
 The lane holds the residuals of its 2,048 elements of a tile, the chunk
 buffer, two FP32 adders, the histogram banks and the second-pass logic. All
-its ports are registered inside it, next to the pin edge.
+its functional ports are registered inside it, next to the pin edge.
 
-.. list-table:: Lane pipeline
+First pass
+----------
+
+The first pass takes one beat slice a cycle. Cycle 0 below is the cycle in
+which the beat is on the lane's ingress port, and each later cycle is counted
+at the clock edge that loads the named register.
+
+.. list-table:: First pass
    :header-rows: 1
 
-   * - pass
-     - stage
-     - cycles
-   * - first
-     - input register
-     - 1
-   * - first
-     - residual read
-     - 1
-   * - first
-     - FP32 add, two adders
-     - 3
-   * - first
-     - bin index
-     - 1
-   * - first
-     - histogram update and chunk-buffer write
-     - 1
-   * - second
-     - chunk-buffer read
-     - 1
-   * - second
-     - bin index and compare with the threshold
-     - 1
-   * - second
-     - BF16 rounding, residual write-back and output register
-     - 1
+   * - cycle
+     - step
+   * - 1
+     - input register (``in_data``, ``in_first``, ``in_bin_base``), residual
+       read issued to macro c mod 4
+   * - 2
+     - residual pair at the macro output
+   * - 3
+     - residual read data register, gradients delayed to match
+   * - 4 to 6
+     - FP32 add in three stages: order by magnitude, align and add, normalize
+       and round
+   * - 7
+     - bin index register, sum pair written to the chunk buffer
+   * - 8
+     - histogram count in the chunk's bank, readout started after the last
+       beat
+   * - 9 to 8 + ``B``/8
+     - histogram output register, one slice of eight bins a cycle, highest
+       slice first
 
-The RTL may add stages where the clock needs them, within the loop budget
-below. The rules that the lane must keep are these.
+At 96 bins the last slice leaves the lane at cycle 20.
+
+Second pass
+-----------
+
+The second pass reads one chunk-buffer row a cycle while the chunk's
+threshold is held and the registered ``egress_ready`` is high. Cycle u is the
+cycle in which the row's read is issued.
+
+.. list-table:: Second pass
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - u
+     - chunk-buffer read issued
+   * - u + 1
+     - sum pair at the macro output
+   * - u + 2
+     - read data register
+   * - u + 3
+     - bin index and the first BF16 rounding stage registered
+   * - u + 4
+     - compare with the chunk's threshold, egress registers and residual
+       write register loaded
+   * - u + 5
+     - new residual pair written to macro c mod 4
+
+``EGRESS_LATENCY`` = 4 in ``gce_pkg`` is this distance from the
+``egress_ready`` input register to the egress registers.
+
+Rules
+-----
 
 * The second pass reads at most one row per cycle, and only while
   ``egress_ready`` is high. A second pass that falls behind therefore stays
   behind, which the egress queue sizing takes into account.
 * The lane counts only the sums that it may send, so the merged total above
   the threshold equals the number of entries that follow.
-* The histogram banks alternate. One counts the current chunk while the other
-  is read out in ``B``/8 slices and cleared as it is read. The readout takes at
-  most 12 cycles, well inside the 64 beats of the next first pass.
+* The histogram banks alternate by chunk parity. One counts the current chunk
+  while the other is read out in ``B``/8 slices and cleared as it is read.
+  The readout takes 12 cycles at 96 bins, well inside the 64 beats of the
+  next first pass. Each slice of each bank has its own clock gate, open for a
+  count in the slice, for its readout and during reset.
 * The lane keeps two threshold registers, selected by chunk parity. A third is
   not needed, because the threshold of chunk n+2 can arrive only after its
   first pass has ended, and that pass cannot end before chunk n's second pass
-  has read its last row. The loop is far longer than the one cycle from that
-  read to its compare.
+  has read its last row.
+* The lane keeps the bin base in four copies, selected by chunk number mod 4
+  (see *Configuration capture*).
 * The histogram spare bit is driven by a kept register whose input is tied
   low, so its path through the top is timed from the start.
-* Register banks that hold still for most cycles (the histogram banks and the
-  configuration copies) are clock-gated through ``gce_clock_gate``.
 
-``HIST_BINS`` is the lane's sizing parameter. It may take any value from 48 to
-96 in steps of 8 without changing the throughput, and it adds ``B``/8 cycles to
-the histogram loop. The first synthesis sets it to the value that brings the
-lane nearest to 24,000 cells, and it is frozen after that. Until then it is 64.
+Histogram bins and the lane's size
+----------------------------------
+
+``HIST_BINS`` may take any value from 48 to 96 in steps of 8 without changing
+the throughput, and it adds ``B``/8 cycles to the histogram loop. It was to be
+set at the first synthesis to bring the lane nearest to the estimate of
+24,000 cells. The lane synthesized to about 8,500 cells at 48 bins and 9,700
+at 64 (recorded with the lane RTL, commit c722ec5), and to 11,297 standard
+cells with 2,665 registers and 1,668.7 um2 at 96 (``build/lane/REPORT.txt``).
+No bin count reaches the estimate, so we took 96, the nearest, and froze it
+in ``gce_pkg``. We added no logic to make up the difference.
 
 Top
 ===
@@ -155,26 +194,48 @@ the data, are the following.
    * - CSR block
      - AXI4-Lite slave on ``clk_ctl``, the registers, the drain command
    * - reset synchronizer
-     - ``gce_reset_sync`` on ``rst_n``, then a reset register for each lane
-       column
+     - ``gce_reset_sync`` on ``rst_n`` (two synchronizing flops and the core
+       reset register), whose output is the ``reset`` of all eight lanes
    * - ingress
-     - s_axis skid buffer, beat and chunk counters, framing checks, fill
-       regrouping, configuration capture, relays to the lanes
+     - s_axis port register and skid buffer, beat and chunk counters,
+       framing checks, fill regrouping, per-chunk ``TOP_K`` and index base,
+       dispatch register
+   * - spine relays
+     - one register stage at the centre and one at each lane column, in each
+       direction
    * - histogram merge
-     - relays from the lanes, adder tree over eight lanes, running total,
-       threshold register
+     - column sums of two lanes, bin sums over the four columns, suffix sums,
+       scan against ``k'``
    * - header queue
-     - eight chunk headers in arrival order
+     - storage for 10 chunk results in arrival order and the threshold
+       register
    * - compaction and record queue
      - up to sixteen entries a row, placed in index order, stored as 26-bit
-       records (BF16 value and 10-bit offset)
+       records (BF16 value and 10-bit offset) in 16 banks of 26 rows
    * - egress packer
-     - header beats, entry beats of five, drain beats, m_axis output register
+     - header beats, entry beats of five, drain beats, m_axis output stage
+   * - control
+     - drain sequence, entries still due, the ``egress_ready`` rule
 
-The top forms the indices itself. A lane sends only a 7-bit position, which
-the top widens to the 10-bit offset (16 x beat + 2 x lane + j) when it writes
-the record, and the packer adds the index base from the header queue when it
-builds the beat.
+Column c of the spine serves ``u_lane(c)`` above the spine and
+``u_lane(c+4)`` below it. The top forms the indices itself. A lane sends only
+a 7-bit position, which the top widens to the 10-bit offset (16 x beat +
+2 x lane + j) when it writes the record, and the packer adds the index base
+from the header queue when it builds the beat.
+
+Size of the top
+---------------
+
+The top's own logic synthesizes to 32,146 standard cells with 15,502
+registers (``build/top/synth/synth_cells.txt``, the eight lane instances left
+out). The plan put it at about 21,000 cells, and the top's sign-off settings
+plan 24,000, whose size bar of 1.5 x 24,000 = 36,000 cells it meets. The
+record queue makes the difference. The burst case needs 412 records of 26
+bits waiting at once (see *Egress record queue*), and no SRAM macro is
+available at the top, so the queue is built from 416 x 26 = 10,816 flops with
+one clock gate per record. Its flops and gates alone are 11,259 of the top's
+cells and 10,843 of its registers, and its row and bank selection adds a large
+share of the logic.
 
 Memories
 ========
@@ -206,7 +267,8 @@ ORs writes into the stored word.
        beat
 
 Here c is the chunk's position in its tile (0 to 15) and n its sequence
-number. The five macros take 4 x 16.72 x 42.0 + 8.36 x 33.6 = 3,090 um2.
+number. The five macros take 3,089.9 um2 by their LEF outlines, which is what
+the core must hold, and 3,027.1 um2 by their Liberty area.
 
 Residual macros
 ---------------
@@ -216,11 +278,11 @@ current chunk, and one write, by the second pass of an older chunk. The two are
 never in the same macro. The first pass of chunk n+1 or n+2 uses macro
 (n+1) mod 4 or (n+2) mod 4, while the write-back of chunk n uses n mod 4, and a
 tile's 16 chunks keep the same sequence because 16 is a multiple of 4. A
-single port per macro is therefore enough.
+single port per macro is therefore enough, and the lane asserts it.
 
 The residual macro has no write mask. A fill delivers one FP32 a cycle, so the
-lane collects the pair of a row and writes it once. A drain reads a row in
-alternate cycles and sends its two halves in turn.
+lane keeps the first residual of a row and writes the pair with the second. A
+drain reads a row in each of two cycles and sends one half of it each time.
 
 Chunk buffer
 ------------
@@ -237,60 +299,68 @@ w = r + 128, where it is full and the lane has already lowered
 ``ingress_ready``. We therefore rely on no read-during-write behaviour of the
 macro, and the wrapper model flags such a cycle as an error.
 
-At full rate three chunks can be live at once. With a loop of 24 cycles,
-chunk n's last beat at cycle 0 gives its second pass rows 0 to 63 in cycles 24
-to 87. Chunk n+1 fills the other half in cycles 1 to 64 and gets its threshold
-at cycle 88, and chunk n+2 starts writing row 0 at cycle 65. Between cycles 65
-and 87, chunk n is in its second pass, chunk n+1 waits for its threshold and
-chunk n+2 is in its first pass. In that steady state the ring holds 64 + 24 =
-88 rows and 40 are free.
+At full rate three chunks can be live at once. With a loop of L cycles,
+chunk n's last beat at cycle 0 gives its second pass rows 0 to 63 in cycles L
+to L + 63. Chunk n+1 fills the other half in cycles 1 to 64 and gets its
+threshold at cycle 64 + L, and chunk n+2 starts writing row 0 at cycle 65.
+Between cycles 65 and L + 63, chunk n is in its second pass, chunk n+1 waits
+for its threshold and chunk n+2 is in its first pass. In that steady state the
+ring holds 64 + L rows. With the loop of 31 cycles below that is 95 rows, and
+33 are free.
 
 Histogram loop
 ==============
 
 The loop runs from a chunk's last gradient beat at a lane's input to its
 threshold at every lane's input, and the requirements allow at most 40 cycles
-for it without contention. With the lane ports registered, our budget is this.
+for it without contention. The lane's share is given under *First pass*. The
+top's share follows the slices through the spine.
 
-.. list-table::
+.. list-table:: Histogram loop at 96 bins
    :header-rows: 1
 
-   * - step
-     - cycles
-   * - lane input register
-     - 1
-   * - residual read
-     - 1
-   * - FP32 add
-     - 3
-   * - bin index
-     - 1
-   * - histogram update
-     - 1
-   * - bank swap and readout of ``B``/8 slices, highest first
-     - ``B``/8
-   * - lane output register
-     - 1
-   * - spine relay to the merge
-     - 2
-   * - merge adder tree and running total
-     - 2
-   * - threshold register
-     - 1
-   * - spine relay to the lanes
-     - 2
-   * - lane threshold register
-     - 1
-   * - total
-     - 16 + ``B``/8
+   * - cycle
+     - step
+   * - 1 to 8
+     - lane, from the input register to the count of the last beat
+   * - 9 to 20
+     - lane, readout of 12 slices through its output register
+   * - 21
+     - column relay, after which the column's two lanes are added bin by bin
+   * - 22
+     - centre relay
+   * - 23
+     - bin sums over the four columns
+   * - 24
+     - suffix sums within the slice, first two adder levels
+   * - 25
+     - suffix sums, last level
+   * - 26
+     - scan against what is still needed to reach ``k'``, result registered
+   * - 27
+     - result written to the header queue
+   * - 28
+     - send register, which also registers the entry count for the
+       ``egress_ready`` rule
+   * - 29
+     - threshold register
+   * - 30
+     - centre relay towards the lanes
+   * - 31
+     - column relay, threshold at every lane's port
 
-The loop is 22 cycles at 48 bins, 24 at 64 and 28 at 96. That leaves at least
-12 cycles, which the RTL may spend on pipelining. A lane's bin count reaches
-at most 128 and fits 8 bits, and the merged count reaches at most 1,024 and
-fits 11 bits.
+The loop is therefore 19 + ``B``/8 cycles, 31 at 96 bins, and leaves 9
+cycles of margin. The send register holds the threshold back one cycle, so
+that the ``egress_ready`` level that leaves with a threshold already counts
+that chunk's entries as due. The lane's own threshold register follows at
+cycle 32. The ``histogram-loop`` check measures the loop in an RTL simulation
+and fails above 40 cycles. Its last recorded figure, 29 cycles
+(``build/checks/figures.txt``), was taken before the suffix sums were split
+into two stages and the send register was added, so the check has to be run
+again on this RTL.
 
-The testbench measures the loop at the chosen ``HIST_BINS`` and fails if it
-exceeds 40 cycles. Stages that the RTL adds are entered in this table.
+A lane's bin count reaches at most 128 and fits 8 bits, a column's sum fits 9
+bits, and the merged count reaches at most 1,024 and fits 11 bits.
 
 Flow control
 ============
@@ -302,32 +372,36 @@ for everything that can still arrive after it lowers its ready.
 Ingress
 -------
 
-A lane lowers ``ingress_ready`` while fewer than ``INGRESS_SLACK`` = 8
-chunk-buffer rows are free, counting rows held by beats already in its
-pipeline as taken. Beats still on the way when the top sees the level low are
+A lane counts a row as taken from the cycle its beat enters the input
+register until the second pass reads it, and it lowers ``ingress_ready``
+while more than 128 - ``INGRESS_SLACK`` - 2 = 118 rows are taken. The two
+extra rows cover the beats on the lane's port and in its input register in
+the cycle that the level falls. The beats that the top can still send are
 these.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - cycles
-   * - lane ready register
-     - 1
-   * - spine relay to the ingress control
+   * - where, when the lane's ready register falls
+     - beats
+   * - column relay and centre relay towards the lane, dispatch register
+     - 3
+   * - dispatched while the low level passes the column and centre relays
+       back to the ingress
      - 2
-   * - ingress control register
-     - 1
-   * - spine relay to the lanes
-     - 2
-   * - lane input register
-     - 1
-   * - beats that can still arrive
-     - 7
+   * - total
+     - 5
 
-The slack of 8 covers the 7 with one row to spare. If the RTL adds a relay
-stage on this path, ``INGRESS_SLACK`` grows with it. The s_axis skid buffer
-covers the top's own port, where ``s_axis_tready`` is a registered output.
+``INGRESS_SLACK`` = 8 covers the 5 with 3 to spare. If the RTL adds a relay
+stage on this path, the total grows by two.
+
+The top's s_axis port has its own port register and a skid buffer in front
+of the dispatch register. ``s_axis_tready`` is set from registered state
+only, so the buffer keeps room for the beat in the port register and one more
+taken at the next edge. The j = 1 cycle of the last fill pair holds the
+dispatch register while the first gradient beat arrives, so a fill runs with
+one more beat held back than gradients do. The buffer has four entries and
+keeps one of them free while its newest beat is a fill beat.
 
 Egress record queue
 -------------------
@@ -339,12 +413,12 @@ recovered. The free rows of the chunk buffer absorb one such stall, but the
 next burst finds them used, and ingress then falls below 16 elements a cycle.
 We therefore give the chunk buffer's slack no credit.
 
-In the worst burst, two adjacent chunks carry 256 entries each and all 512 sit
-in 32 consecutive rows, the last 16 rows of chunk n and the first 16 of chunk
-n+1. Rows reach the queue at 16 entries a cycle while the packer sends one
-beat a cycle of five entries or a header. We let both chunks' header beats
-fall inside the burst, which is pessimistic by at most 10 entries. After t
-rows (t of at least 2) the queue holds
+In the worst burst, two adjacent chunks carry 256 entries each and all 512
+sit in 32 consecutive rows, the last 16 rows of chunk n and the first 16 of
+chunk n+1. Rows reach the queue at 16 entries a cycle while the packer sends
+one beat a cycle of five entries or a header. We let both chunks' header
+beats fall inside the burst, which is pessimistic by at most 10 entries.
+After t rows (t of at least 2) the queue holds
 
 ::
 
@@ -366,50 +440,6 @@ the header counts. In the burst the entries still due are 512 - 16 t. For
 N(t) rises until t = 32 - R and falls after it, so its peak is
 N = 11 (32 - R) + 10 + 16 R = 362 + 5 R.
 
-.. list-table:: N(t) in records
-   :header-rows: 1
-
-   * - rows into the burst, t
-     - W(t)
-     - R = 8
-     - R = 10
-     - R = 12
-   * - 8
-     - 98
-     - 226
-     - 258
-     - 290
-   * - 16
-     - 186
-     - 314
-     - 346
-     - 378
-   * - 20
-     - 230
-     - 358
-     - 390
-     - 422
-   * - 22
-     - 252
-     - 380
-     - 412
-     - 412
-   * - 24
-     - 274
-     - 402
-     - 402
-     - 402
-   * - 28
-     - 318
-     - 382
-     - 382
-     - 382
-   * - 32
-     - 362
-     - 362
-     - 362
-     - 362
-
 .. list-table:: Record queue depth
    :header-rows: 1
 
@@ -426,72 +456,83 @@ N = 11 (32 - R) + 10 + 16 R = 362 + 5 R.
      - 417
      - 422
 
-The expected ready loop is 10 rows: the top's ``egress_ready`` register (1),
-the spine relay to the lanes (2), the lane's ready register (1), the
-second-pass read, compare and output register (3), the spine relay back (2)
-and the compaction stage (1). The RTL confirms R and the queue takes the
-depth from the table. Each cycle that the packer needs between a record's
-write and its first chance to send it adds 5 records. The RTL may round the
-depth up to suit its write width of 16 records.
+The ready loop of the RTL is 10 rows: the centre and column relays towards the
+lane (2), the lane's ``egress_ready`` register (1), its second pass up to the
+egress registers (``EGRESS_LATENCY`` = 4), the column and centre relays back
+(2) and the bank write (1). The queue therefore needs 412 records, and it has
+26 rows of 16 banks, 416 records, because a row of up to sixteen records is
+written in one cycle with one write per bank. Each cycle that the packer
+needs between a record's write and its first chance to send it adds 5
+records, so the queue has room for none.
 
-At 412 records of 26 bits the queue holds about 10,700 flops, which is the
-largest single part of the top.
+For example, at t = 22 the queue holds 11 x 22 + 10 = 252 records and keeps
+room for min(160, 512 - 352) = 160 more, which is the peak of 412.
+
+During a drain the residuals pass through the same banks. Each lane cycle
+fills one row with the eight lanes' FP32 values, and two rows make a pair of
+drain beats.
 
 Header queue
 ------------
 
-At each threshold the top pushes one entry into an in-order queue of 8: the
-index base (from the chunk's tile base), the chunk sequence number, the
-threshold, the entry count and the flag (the OR of the lanes' spare bits over
-the chunk). The packer pops an entry when it sends that chunk's header, and it
-uses the count to know where the chunk's records end.
+At each threshold the merge writes one result into the header storage: the
+index base, the threshold, the entry count and the flag (the OR of the lanes'
+spare bits over the chunk). The packer reads a result when it sends that
+chunk's header, takes the chunk sequence number from its own count, and uses
+the entry count to know where the chunk's records end.
 
-While the queue is full, the top holds the threshold and does not send it to
-the lanes. Their second pass cannot start, the chunk buffer fills, and the
-lanes lower ``ingress_ready``, so a long stall on ``m_axis`` reaches
-``s_axis`` instead of overwriting a header. Because the histogram bus has no
-ready, the merge must keep two thresholds while it waits, the one held and
-the next chunk's. No third chunk can reach the merge, since its first pass
-needs rows that the held chunk has not yet read.
+A result's threshold goes to the lanes only while fewer than 8 headers wait
+for the packer. While the queue is full, the top holds the threshold. The
+lanes' second pass cannot start, the chunk buffer fills, and the lanes lower
+``ingress_ready``, so a long stall on ``m_axis`` reaches ``s_axis`` instead of
+overwriting a header. The histogram bus has no ready, so results keep
+arriving while thresholds are held. At most two can be held, because a
+lane's chunk buffer then holds both chunks and no third first pass can end.
+The storage therefore has 8 + 2 = 10 entries.
 
-With ``m_axis_tready`` high the queue holds at most three entries at 25%
-density. The record backlog of at most 422 records drains in 85 beats, while a
+With ``m_axis_tready`` high the queue holds at most three headers at 25%
+density. The record backlog of at most 412 records drains in 83 beats, while a
 new threshold arrives every 64 cycles, so the queue fills only under sustained
 back-pressure on egress.
 
 Configuration capture
 =====================
 
-``TOP_K``, ``BIN_BASE`` and ``TILE_BASE`` are captured for each chunk at its
-first beat, as *bannu-gce interface* (Registers) requires. Each is held in
-four copies selected by chunk sequence number mod 4, and the copies are
-cleared only by ``rst_n``.
-
-Two copies by parity are not enough. As the example under *Chunk buffer*
-shows, the first pass of chunk n+2 can run while the second pass of chunk n
-is still binning its sums with chunk n's bin base, and n and n+2 have the same
-parity. Three copies would do, and four keep the selection to two bits of the
-sequence number.
+``TOP_K``, ``BIN_BASE`` and ``TILE_BASE`` apply to a chunk from its first
+beat, as *bannu-gce interface* (Registers) requires. Each value is kept only
+as long as the chunk needs it.
 
 .. list-table::
    :header-rows: 1
 
    * - value
      - kept in
-     - needed from
+     - copies
      - needed until
    * - ``BIN_BASE``
-     - each lane, sent as ``config_bin_base`` with the first beat
-     - first beat
+     - each lane, from ``config_bin_base``, which the top sends with every
+       dispatched beat and the lane takes with the chunk's first beat
+     - 4, by chunk number mod 4
      - last compare of the second pass
    * - ``TOP_K``
-     - top
-     - first beat
-     - threshold
+     - top, captured when the chunk's first beat is dispatched
+     - 2, by chunk parity
+     - scan of the chunk's first slice
    * - ``TILE_BASE``
-     - top, then the header queue as index base
-     - first beat
-     - header push
+     - top, as the index base (tile base and chunk position), then in the
+       header queue
+     - 2, by chunk parity
+     - header write
+
+The lane needs more copies than the top. As the example under *Chunk buffer*
+shows, the first pass of chunk n+2 can run while the second pass of chunk n
+is still binning its sums with chunk n's bin base, and n and n+2 have the same
+parity. Three copies would do, and four keep the selection to two bits of the
+chunk number. At the top a chunk's ``TOP_K`` and index base are consumed when
+its result is written, 27 cycles after its last beat reaches the lanes, and
+the first beat of chunk n+2 is dispatched at least 64 cycles after the last
+beat of chunk n. Two copies are therefore enough there. The copies are
+cleared only by ``rst_n``.
 
 Fill and drain
 ==============
@@ -503,8 +544,8 @@ them by three ordering rules.
   so no second pass of an earlier chunk can overwrite a filled residual.
 * A drain waits until every chunk accepted before the command has written
   back its residuals (all lanes idle) and has left ``m_axis`` (header and
-  record queues empty). The drain beats then follow the last chunk on the
-  same stream.
+  record queues empty, no entries due). The drain beats then follow the last
+  chunk on the same stream.
 * The write response to the drain command is sent only after the core has
   registered the command, so a read of ``STATUS`` after the response already
   shows ``drain_busy``.
@@ -515,10 +556,10 @@ write with SLVERR instead when the core reports that it is in reset, or when
 one of the other conditions of *bannu-gce interface* (Drain) holds.
 
 During a drain each lane reads one FP32 a cycle with both ``egress_valid``
-bits high, and the top groups eight residuals into a drain beat. During a
-fill the top splits each fill beat so that each lane receives one FP32 a
-cycle. Both run at one beat a cycle, so a tile's fill or drain takes 2,048
-cycles.
+bits high, and the top groups eight residuals into a drain beat through the
+record queue. During a fill the top splits each fill beat so that each lane
+receives one FP32 a cycle. Both run at one beat a cycle, so a tile's fill or
+drain takes 2,048 cycles.
 
 Clocks and resets
 =================
@@ -547,15 +588,23 @@ is a plain timed path with no synchronizer. The AXI4-Lite ports and
 Clock tree
 ----------
 
-``clk`` runs north from its pin along the central channel between lane
-columns 1 and 2 to the centre of the spine. There it splits into a balanced
-tree with one tap at the middle of each lane column. Each tap feeds the clock
-pins of the column's upper and lower lane, which sit at the middle of their
-pin edges and so face each other across the spine, and the spine registers
-around it. The lanes' insertion delay comes from their timing views, and the
-top balances its own registers against it. Port budgets count from the mean
-clock arrival at the port registers, and the integration notes give that
-latency so that the NIC can balance its side.
+In the lane the tree is built from LVT buffers on M5 with a skew target of
+20 ps and a slew limit of 50 ps. The six macro clock pins are taken off the
+net before the tree is built, and each macro gets a leaf buffer beside its
+pins, fed from the net above the nearest ungated register leaf. The lane's
+sign-off run (``lane_route_5`` in the runs table) measures a mean arrival of
+193 ps at SS, 18 ps of skew, 6 ps of skew at the port registers and a largest
+clock slew of 30 ps.
+
+A lane's clock pin is the westmost pin of its pin edge, so the top's taps
+stand at those x positions in the middle of the spine, one per lane column,
+and each feeds the column's upper and lower lane and the spine registers
+nearby. The root sits at the centre of the four taps and is reached from the
+``clk`` pin at the centre of the south edge. The top's tree aims at 30 ps of
+skew and 50 ps of slew. The lanes' insertion delay comes from their timing
+views, and the top balances its own registers against it. Port budgets count
+from the mean clock arrival at the port registers, and the integration notes
+give that latency so that the NIC can balance its side.
 
 ``clk_ctl`` drives only the CSR block at the west end of the spine. Its tree
 is padded towards ``clk``'s latency at the CSR block, but the two trees share
@@ -572,13 +621,15 @@ rules.
 
 * Every flop resets synchronously, because no ASAP7 scan flop has an
   asynchronous reset.
-* ``rst_n`` is synchronized to ``clk`` in ``gce_reset_sync``. The synchronized
-  reset drives a reset register for each lane column, and the lane registers
-  its ``reset`` input once more.
-* The stream valid and ready outputs at the top are forced low by the
-  synchronized reset itself, so they fall at the edge where it asserts.
-* A clock gate's enable includes its domain's reset, so gated banks see the
-  reset edge too.
+* ``rst_n`` is synchronized to ``clk`` in ``gce_reset_sync`` by two flops,
+  followed by the core reset register. Its output is the ``reset`` input of
+  every lane, and each lane registers it once more.
+* ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the second
+  synchronizer flop, which falls one edge before the core reset register, so
+  both are low two edges after ``rst_n`` falls.
+* A clock gate's enable includes its domain's reset where the flops behind it
+  carry one, so gated banks see the reset edge too. Storage without a reset
+  (skid buffer, header and record entries) is gated by its writes alone.
 * A reset of one domain leaves the other domain's state untouched, and no
   port accepts a transfer while the logic behind it is in reset. A lane holds
   ``ingress_ready`` low and the top holds ``egress_ready`` low during the core
@@ -594,9 +645,9 @@ must clear. For ``rst_n`` the 8 ``clk`` cycles are spent as follows.
    * - step
      - ``clk`` cycles
    * - synchronizer, with one more edge when ``rst_n`` falls inside the setup
-       window of the first
+       window of the first flop
      - 3
-   * - column reset register and lane reset register
+   * - core reset register and lane reset register
      - 2
    * - one reset edge at each flop, gated banks included
      - 1
@@ -631,27 +682,36 @@ Modes and scan
 Both modes are timed at SS 0.63 V 100 C for setup and at SS and FF for hold.
 
 Scan is full. Flops are replaced by scan flops after the floorplan and
-stitched by location after the first global placement. Each lane has four
-chains, and the top keeps separate chains for each clock domain so that no
-chain crosses between clocks. ``scan_en`` gets a buffer tree and is
-also the test enable of each ``gce_clock_gate``.
+stitched by location after global placement. Each lane has four chains, and
+the top keeps separate chains for each clock domain so that no chain crosses
+between clocks. ``scan_en`` gets a buffer tree and is also the test enable of
+each ``gce_clock_gate``. A buffer sits between each chain's last flop and its
+``scan_out`` port, because that flop also drives logic.
 
-.. list-table::
+.. list-table:: Chains as stitched
    :header-rows: 1
 
-   * - top chain
+   * - chain
      - contents
-   * - 0 to 3
-     - lane chains 0 to 3 in series, lane 0 first
-   * - 4 to 6
+     - flops
+   * - lane 0 to 3
+     - the lane's 2,665 flops by location
+     - 666, 666, 666, 667
+   * - top 0 to 3
+     - lane chains 0 to 3 of ``u_lane0`` to ``u_lane7`` in series
+     - 5,328, 5,328, 5,328, 5,336
+   * - top 4 to 6
      - the top's ``clk`` flops
-   * - 7
+     - 5,127, 5,128, 5,128
+   * - top 7
      - the top's ``clk_ctl`` flops
+     - 119
 
-The chains are balanced within each level. With a planned 2,500 flops a lane,
-a lane chain holds about 625 flops and top chains 0 to 3 about 5,000 each.
-Chains 4 to 6 share the top's planned 15,000 ``clk`` flops and come to about
-the same length.
+The flop counts are those of the stitch logs (``build/lane/6_scan_stitch.log``
+and ``build/top/6_scan_stitch.log``), and the top chains 0 to 3 are eight lane
+chains each. The ``scan-shift`` checks shift a random pattern through every
+chain of the stitched netlists and passed at both levels
+(``build/checks/figures.txt``).
 
 Threshold voltages
 ==================
@@ -668,7 +728,9 @@ Threshold voltages
 
 SLVT cells must stay at or below 25% of the cells at each level, for the
 card's leakage budget. Synthesis maps to LVT and RVT only, so that SLVT enters
-only on the paths that need it.
+only on the paths that need it. The lane closed without any (the
+``slvt-share-lane`` check gives 0.00% on the final netlist). Its placed
+design holds 36.7% LVT and 63.3% RVT cells (``build/lane/REPORT.txt``).
 
 Floorplan
 =========
@@ -676,85 +738,89 @@ Floorplan
 Lane outline
 ------------
 
-The lane is a 2:1 rectangle with all its ports on its south long edge. Its core
-is sized for 53% utilization, counted as standard cells plus macros over the
-core area. With A the synthesized cell area in um2,
+The lane is a 2:1 rectangle with all its ports on its south long edge. Its
+core is sized for 53% utilization, counted as standard cells plus macro
+outlines over the core area. Four empty rows along the south edge (1.08 um)
+keep the grid's M5 straps clear of the M5 pins and are not part of the core.
+With A the synthesized cell area and M the macros' 3,089.9 um2,
 
 ::
 
-    core area = (A + 3,090) / 0.53
-    width     = sqrt(2 x core area),   height = width / 2
+    core area = (A + M) / 0.53
+    width     = 2 x die height
 
-The planned A of 3,000 um2 gives 11,490 um2, or 152 x 76 um. The first
-synthesis gives the real A, and the outline follows from it.
+The flow takes the smallest whole number of rows whose core reaches that
+area. With A = 1,668.7 um2 the core must hold 4,758.6 um2, which needs
+8,978 um2. The die comes out at 135.54 x 67.77 um (251 rows of 0.27 um), the
+core at 135.54 x 66.69 um, and the utilization at 52.64%
+(``build/lane/REPORT.txt``, and the ``lane-utilization`` check). After
+placement, repair, the clock tree and the spare cells, the routed lane holds
+2,149.5 um2 of cells and the sign-off run reports 58.4% utilization.
 
 The five macros stand in one row along the north edge. Their pins are on one
 short side, so the residual macros are placed in two mirrored pairs whose pin
-edges face each other across a shared channel, with the chunk buffer between
-the pairs. Each residual macro has 139 signal pins on M4 along its 42 um edge.
-The macros block M1 to M4 only, so the wires can climb to M5 in the channel
-and run south over the macros on M5 and M6. A 6 um channel per pair and 4 um
-on each side of the chunk buffer are then enough, and the row is
-4 x 16.72 + 8.36 + 2 x 6 + 2 x 4 = 95 um wide, centred on the 152 um edge.
-That leaves a band of 76 - 42 = 34 um under the macros.
+edges face each other across a shared channel. The chunk buffer stands back
+to back with the west pair, 4 um from it, with its pins facing a channel of
+its own. The three channels share what the macros leave of the width, 18.74
+um each, with 18.82 um in the east pair after rounding to the site. A macro
+row 42 um deep leaves about 24.6 um between the pin band and the macros.
 
 The adders, the residual read-modify-write and the chunk-buffer logic sit in
 the band under the macros. The histogram banks and their readout sit in the
-middle. The band along the pin edge, about 5 um deep, holds only the port
-registers, because that edge carries every bus and is where congestion shows
-first.
+middle. A band of 2.16 um above the pin band holds only the port registers,
+because the pin edge carries every bus and is where congestion shows first.
+In the routed lane the tightest gcells lie over the south edge of residual
+macro 2, not at the pin edge (*Lane: first route*).
 
-The lane has 180 ports. ``clk`` and ``reset`` sit at the middle of the pin
-edge, and the other 178 follow the order of *bannu-gce interface* (Lane ports)
-on M5 at an even pitch, about 0.8 um, from west to east. Signals use M1 to M6.
-The power grid is M1 and M2 rails with M5 and M6 straps, and the M6 straps are
-the lane's supply pins.
+The lane has 180 ports, on M5 at a pitch of 0.72 um from x = 3.324 um to
+132.204 um, in the order of *bannu-gce interface* (Lane ports) from west to
+east, each bus from bit 0. ``clk`` and ``reset`` are the two westmost pins.
+Signals use M2 to M6. The power grid is M1 and M2 rails with M5 and M6 straps
+at a pitch of 5.4 um, and the M6 straps are the lane's supply pins.
 
 Die and spine
 -------------
 
 The top places the lanes in two rows of four on either side of a horizontal
-spine. The upper row is placed as drawn and the lower row is flipped about the
-x axis, so each pin edge faces the spine and the pin order along x is the
-same in all eight. Column c holds ``u_lane(2c)`` in the upper row and
-``u_lane(2c+1)`` in the lower row, which follows the bit order of the ingress
-bus. Plain channels between lanes in a row are 12 um, the most that the
-requirements allow.
+spine. The upper row is placed as drawn and the lower row is mirrored about
+the x axis, so each pin edge faces the spine and the pin order along x is the
+same in all eight. Column c holds ``u_lane(c)`` in the upper row and
+``u_lane(c+4)`` in the lower row, as the spine's relays are built. Lane
+corners sit on a 1.728 um grid in x, the least common multiple of the site
+and of the M3, M5 and M7 pitches, so each lane's tracks line up with the
+top's. The largest lane pitch on that grid within a 12 um channel is
+85 x 1.728 = 146.88 um, which leaves channels of 11.34 um. The channels are
+kept free of cells.
 
 The spine holds the top logic: the CSR block at the west end, ingress
 distribution and relays along its length, the merge and threshold scan at the
 centre, and the record queue and packer between the centre and the egress
-pins. Both streams sit on the south edge in the NIC fabric's order, ingress on
-the west half and egress on the east half, each bus in ascending bit order
+pins. Both streams sit on the south edge on M7 in the NIC fabric's order,
+ingress west of ``clk`` and egress east of it, each bus in ascending bit order
 from west to east. They reach the spine over the lower row on M7. AXI4-Lite,
-``clk_ctl``, both resets and the scan ports enter on the west edge. The top
-routes up to M7.
+``clk_ctl``, both resets and the scan ports enter on the west edge on M6,
+within the spine. The top routes M2 to M7.
 
-The spine's height comes from two demands. About 620 signals cross its centre
-towards the merge and the packer: the four western lanes' histograms (264) and
-entries (193), the four eastern lanes' ingress (140), and thresholds, ready
-levels, status, reset and scan (about 26). Giving the buses half the tracks of
-M4 (0.048 um pitch) and M6 (0.064 um pitch), 18 tracks per um, they need
-34 um. The top's cells need height as well. We add the two rather
-than overlap them, because the record queue and the packer, which hold most of
-the top's cells, sit where the crossing is largest and fill M2 to M4 with
-their own wiring.
+The spine's height comes from two demands. About 650 signals pass its centre
+towards the merge and the packer (four lanes' ingress, histogram and egress
+buses, and the control levels). At half the tracks of M4 and M6 they need
+about 36 um. The top's cells need the rest, and we give the spine 57 um,
+which becomes 57.24 um on whole rows. With 3.456 um and 3.24 um of margin to
+the die edge on the site and row grids,
 
 ::
 
-    spine height = 620 / 18 + A_top / (0.5 x 644)
+    die width  = 2 x 3.456 + 4 x 135.54 + 3 x 11.34 = 583.092 um
+    die height = 2 x 3.24 + 2 x 67.77 + 57.24      = 199.260 um
 
-The top is planned at about 15,000 flops and 13,000 other cells, about
-6,900 um2 as an estimate, which gives 34.4 + 21.4, or about 56 um. With a 3 um
-margin to the die edge,
+The core is 576.18 x 192.78 um (``build/top/1_floorplan.log``). The top's
+cells take 6,599 um2 in synthesis, a fifth of the spine's 32,980 um2.
 
-::
-
-    die width  = 4 x 152 + 3 x 12 + 2 x 3 = 650 um
-    die height = 2 x 76 + 56 + 2 x 3     = 214 um
-
-The top's grid adds M7 straps over the lanes, which meet the lanes' M6 supply
-pins, and an M8 and M9 mesh above.
+The top's grid has M5 straps in the spine at half the lane's pitch (2.7 um),
+because a first estimate put most of the static drop in the spine's rails,
+M6 straps at 5.4 um, M7 strap pairs at a pitch of 5.44 um over everything, which meet the lanes'
+M6 supply pins, and an M8 and M9 mesh with a 5 um strap of each net every
+12.5 um. Stream pins on the south edge avoid the tracks under the M7 straps.
 
 Sizes set by the first synthesis
 --------------------------------
@@ -764,37 +830,45 @@ Sizes set by the first synthesis
 
    * - figure
      - planned
-     - set by
+     - as built
+     - source
    * - ``HIST_BINS``
      - 64
-     - first lane synthesis, nearest to 24,000 cells
+     - 96
+     - first lane synthesis
    * - lane cells
      - 24,000
-     - first lane synthesis
+     - 11,297
+     - ``build/lane/REPORT.txt``
    * - lane cell area A
      - 3,000 um2
-     - first lane synthesis
+     - 1,668.7 um2
+     - ``build/lane/REPORT.txt``
    * - lane outline
      - 152 x 76 um
-     - formula above, from A
+     - 135.54 x 67.77 um
+     - lane floorplan
    * - record queue depth
      - 412 records
-     - ready loop R confirmed by the RTL
+     - 416 records
+     - ``gce_top_record_queue``
    * - top cells
-     - 28,000
-     - first top synthesis
+     - 21,000
+     - 32,146
+     - ``build/top/synth/synth_cells.txt``
    * - die
      - 650 x 214 um
-     - formulas above, from the lane outline and the top's area
+     - 583.092 x 199.260 um
+     - top floorplan
 
 Lane port budgets
 =================
 
-Every lane port is registered inside the lane, so one budget holds in all
-eight placements. The lane gets a fixed share of the 943 ps period on each
-side of its port registers, and the top gets the rest. Both count from the
-mean clock arrival at the port registers, and the 30 ps setup uncertainty is
-taken once.
+Every functional lane port is registered inside the lane, so one budget holds
+in all eight placements. The period of 943 ps is split at the lane pin: 60%
+(565.8 ps) for the top's side and 40% (377.2 ps) for the lane's. Both count
+from the mean clock arrival at the port registers, and the 30 ps setup
+uncertainty is taken once. The lane's functional SDC states the split.
 
 .. list-table::
    :header-rows: 1
@@ -803,21 +877,21 @@ taken once.
      - top's share
      - lane's share
    * - top register to lane input register
-     - 600 ps, launch to lane pin (input delay)
-     - 313 ps, lane pin to register, setup included
+     - 565.8 ps, launch to lane pin (input delay)
+     - 377.2 ps, lane pin to register, setup included
    * - lane output register to top register
-     - 600 ps, lane pin to capture, setup included (output delay)
-     - 313 ps, clock to lane pin
+     - 565.8 ps, lane pin to capture, setup included (output delay)
+     - 377.2 ps, clock to lane pin
    * - hold, both directions
      - 0 ps minimum delay
      - 0 ps minimum delay
 
 The split follows from the wire on each side. Inside the lane a port register
-is a few um from its pin behind one buffer, which leaves most of its 313 ps
-spare. The top's side runs from a relay register in the spine to a lane pin up
-to about 100 um away. The flow confirms the split from the placed lane and the
-routed top, and the flat timing of both levels with extracted parasitics is
-the final word. The timing of the top-level ports is given in
+sits in the band next to its pin, while the top's side runs from a relay
+register in the spine to a lane pin up to about 100 um away. The lane's
+sign-off run met its share at every corner. The flat timing of both levels
+with extracted parasitics is the final word and has not been run yet,
+because the top is not routed. The timing of the top-level ports is given in
 *bannu-gce interface* (Timing at the ports).
 
 Power and IR drop
@@ -844,16 +918,19 @@ add, we split it.
 
 The top's feed points are on its M9 straps on a 50 um grid, which stands for
 the NIC's upper grid, and the integration notes say so. Each fakeram_256x64
-counts 4 mW and each fakeregfile_128x64 3 mW, so the macros of one lane draw
-4 x 4 + 3 = 19 mW, about 30 mA at 0.63 V, and those of the engine 152 mW. The
-logic's share comes from the power of the workload run.
+counts 4 mW and each fakeregfile_128x64 3 mW in the IR analysis, so the macros
+of one lane count 4 x 4 + 3 = 19 mW.
+
+The lane's sign-off run gives 40.6 mW for the workload, of which the macros
+take 36.8 mW by their Liberty power, and a static drop of 6.46 mV (0.92%)
+against the lane's 1%. That leaves little room. The top has not been
+analysed yet.
 
 Estimates
 =========
 
 The SRAM macros have abstract, typical-only timing and power views, and
 sign-off derates them by 10%. Their read and setup times, the first-pass and
-second-pass paths through them, their power and the IR drop that follows are
-therefore estimates, and the reports that rest on them say so. The
-planned cell counts, areas and the top's cell estimate above hold until the
-first synthesis replaces them.
+second-pass paths through them, the lane's power and the IR drop that follows
+are therefore estimates. That includes the lane's setup slack, whose worst
+path starts at the residual read data register, and its 40.6 mW and 0.92%.

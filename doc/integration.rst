@@ -1,0 +1,240 @@
+============================
+bannu-gce integration notes
+============================
+
+bannu-gce is handed over as one hard block, ``gce_top``, of 583.092 x
+199.260 um. It contains eight placements of the hardened lane ``gce_lane``
+(135.54 x 67.77 um) in two rows of four, with the top logic in a spine
+between them. The NIC sees only the top's ports. The lane's views are handed
+over as well, because flat timing of the block reads them. What is seen at
+the ports and registers is defined in *bannu-gce interface*, and these notes
+add what chip integration needs beyond it.
+
+Views
+=====
+
+``make lane-final`` builds the lane's views and ``make top-final`` the top's,
+each from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - lane
+     - top
+   * - GDS
+     - ``build/lane/final.gds``
+     - ``build/top/final.gds``, with the lane's GDS merged in
+   * - LEF abstract
+     - ``build/lane/views/gce_lane.lef``
+     - ``build/top/views/gce_top.lef``
+   * - Liberty, SS, TT and FF
+     - ``build/lane/views/gce_lane_{ss,tt,ff}.lib``
+     - ``build/top/views/gce_top_{ss,tt,ff}.lib``
+   * - netlist
+     - ``build/lane/views/gce_lane.v``
+     - ``build/top/views/gce_top.v``
+   * - SPEF, SS, TT and FF
+     - ``build/lane/views/gce_lane_{ss,tt,ff}.spef``
+     - ``build/top/views/gce_top_{ss,tt,ff}.spef``
+   * - SDC, functional
+     - ``build/lane/views/gce_lane.sdc``
+     - ``build/top/views/gce_top.sdc``
+   * - SDC by mode (source)
+     - ``constraints/gce_lane_func.sdc``, ``gce_lane_shift.sdc``
+     - ``constraints/gce_top_func.sdc``, ``gce_top_shift.sdc``
+
+Each Liberty view is a timing model of the routed block at one corner, made
+with its extracted parasitics and without an input driving cell. The SRAM
+macros inside the lane have one typical Liberty view only (see *Estimates*).
+The lane's views exist today, and the top's follow with its first routed
+run.
+
+Pins
+====
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - order
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``
+     - south, west half, ending 4 um west of ``clk``
+     - M7
+     - west to east in this order, each bus from bit 0
+   * - ``clk``
+     - south, at the centre (x = 291.546 um)
+     - M7
+     -
+   * - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``, ``m_axis_tkeep``, ``m_axis_tdata``
+     - south, east half, starting 4 um east of ``clk``
+     - M7
+     - west to east in this order, each bus from bit 0
+   * - ``clk_ctl``, ``s_axil_aresetn``, the AXI4-Lite ports, ``rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - west, within the spine
+     - M6
+     - north to south in this order
+
+The stream pins stand 0.384 um apart on M7 tracks, and a pin that would fall
+under one of the top's M7 power straps moves to the next free track. The
+handshakes therefore sit next to ``clk`` and the data buses run outwards from
+it. Every pin is 0.4 um long and sits on the die edge.
+
+Lane
+----
+
+The lane's 180 pins sit on its south long edge on M5, 0.72 um apart, in the
+order of the lane port table of *bannu-gce interface* (Lane ports) from west
+to east, each bus from bit 0. ``clk`` and ``reset`` are the two westmost
+pins. The order is the same in all eight placements, because the lower row is
+mirrored about the x axis only, and every pin edge faces the spine. Column c
+holds ``u_lane(c)`` above the spine and ``u_lane(c+4)`` below it. The channels
+between lanes are 11.34 um and hold no cells.
+
+Clocks
+======
+
+``clk`` (943 ps) enters at the centre of the south edge and clocks the lanes
+and all top logic except the CSR block. ``clk_ctl`` (1,886 ps) enters on the
+west edge and clocks only the CSR block and the AXI4-Lite interface. The NIC
+must derive ``clk_ctl`` from ``clk`` by dividing by two with their rising
+edges aligned at the block's pins, because every crossing between the two is a
+plain timed path with no synchronizer. There are no asynchronous clocks.
+
+The port delays of *bannu-gce interface* (Timing at the ports) count from the
+mean clock arrival at the block's port registers, not from the clock pin. The
+NIC must therefore balance its own registers against the block's clock
+latency at those registers. That latency is given by the top's routed run,
+and the figure is recorded in ``runs/top_first_route.rst``. Inside the block
+the lanes' port budgets count in the same way. The lane takes 40% of the
+period (377.2 ps) on its side of the pin and the top 60% (565.8 ps), and the
+lane's sign-off run measures a mean arrival of 193 ps at SS at the lane's
+own registers.
+
+These ports are timed by rules that the contract does not list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - mode
+     - timing
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - 377 ps each way, from the mean ``clk`` arrival
+   * - every port
+     - ``shift``
+     - 2,000 ps each way of the 5 ns shift period
+   * - ``rst_n``
+     - ``func``
+     - at most 943 ps from the pin to the synchronizer, no hold check
+
+Power
+=====
+
+The block's supply pins are the straps of an M8 and M9 mesh, with a 5 um strap
+of each net every 12.5 um on both layers. Below the mesh, M7 strap pairs at a
+pitch of 5.44 um cross the whole die and meet the lanes' M6 supply pins. The
+static IR drop analysis feeds the block at points on its M9 straps on a 50 um
+grid, which stand for the NIC's upper grid. The NIC's grid must deliver the
+supply at those points, because the 3% per rail is spent inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 3% per rail
+     - at 0.63 V
+     - measured from
+   * - top
+     - 2%
+     - 12.6 mV
+     - the M9 feed points down to the lane pins
+   * - lane
+     - 1%
+     - 6.3 mV
+     - the lane's M6 supply pins down
+
+The analysis counts 4 mW for each fakeram_256x64 and 3 mW for each
+fakeregfile_128x64, or 19 mW for the five macros of a lane. The lane's
+sign-off run gives 40.6 mW for the workload and a drop of 6.46 mV (0.92%).
+The top's power and drop follow with its routed run.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - assertion and release
+   * - ``rst_n``, core
+     - ``clk``
+     - 8 ``clk`` cycles
+     - may assert at any time, synchronized inside
+   * - ``s_axil_aresetn``, AXI4-Lite
+     - ``clk_ctl``
+     - 2 ``clk_ctl`` cycles
+     - asserted and released on ``clk_ctl`` rising edges
+
+Either reset may be applied alone, and their order of release is free. A
+core reset leaves the CSR registers and the AXI4-Lite interface running, and
+an AXI4-Lite reset leaves the core running. The residual memories are not
+cleared by either, so the NIC must fill a tile's residuals after power-up and
+after every core reset before it sends gradients.
+
+Scan
+====
+
+Scan is full, in eight chains, with ``scan_en``, ``scan_in[7:0]`` and
+``scan_out[7:0]`` on the west edge. ``scan_en`` high shifts every chain, and
+it must be held low in functional mode. Both clocks run at 200 MHz during
+shift, with aligned rising edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - contents
+     - flops per chain
+   * - 0 to 3
+     - lane chains 0 to 3 of ``u_lane0`` to ``u_lane7`` in series, lane 0
+       first
+     - 5,328, 5,328, 5,328, 5,336
+   * - 4 to 6
+     - the top's ``clk`` flops
+     - 5,127, 5,128, 5,128
+   * - 7
+     - the top's ``clk_ctl`` flops
+     - 119
+
+ASAP7 scan flops have only an inverted output, so a chain inverts its data
+when its flops and inverters together are odd in number. The test program
+must take each chain's polarity from the final netlist.
+
+Estimates
+=========
+
+These figures rest on estimates and must be treated as such.
+
+* Timing through the SRAM macros, whose views are abstract and typical only.
+  Sign-off derates them by 10% each way. The lane's worst setup path starts at
+  the residual read data register.
+* The lane's power, of which the macros take 36.8 mW of 40.6 mW by their
+  Liberty power, and the IR drop, which counts the macros at the assumed 4 mW
+  and 3 mW.
+* The NIC's supply, which the M9 feed points on a 50 um grid stand for.
+
+The block is not signed off. The top is placed but not yet routed, so its
+clock latency, its power and drop, and the flat timing of the top with its
+eight lanes are still open.
