@@ -401,6 +401,7 @@ module gce_top
 
   // Record queue
   logic [2:0]   pop_count;
+  logic         read_take;
   logic [25:0]  read_record [5];
   logic [255:0] drain_beat;
   logic         drain_high;
@@ -421,6 +422,7 @@ module gce_top
     .record_count    (record_count),
     .record_turn     (record_turn),
     .pop_count       (pop_count),
+    .read_take       (read_take),
     .drain_high      (drain_high),
     .drain_pair_done (drain_pair_done),
     .read_record     (read_record),
@@ -448,6 +450,7 @@ module gce_top
     .read_record      (read_record),
     .occupancy        (occupancy),
     .pop_count        (pop_count),
+    .read_take        (read_take),
     .drain_beat       (drain_beat),
     .drain_high       (drain_high),
     .drain_pair_done  (drain_pair_done),

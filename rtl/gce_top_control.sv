@@ -1,5 +1,6 @@
 // Drain control, entries still due and the egress_ready rule.
-// A drain command is accepted between tiles only, then waits until every
+// A drain command first closes s_axis for a cycle, so that the beat counts
+// are final when it is accepted between tiles only. It then waits until every
 // earlier chunk has left, starts the lanes' drain and ends with the last
 // drain beat. egress_ready stays high while the free records cover the rows
 // on the ready loop or every entry still due from sent thresholds, whichever
@@ -37,28 +38,33 @@ module gce_top_control
   localparam int EGRESS_ROWS = EGRESS_LATENCY + 6;
 
   // Drain command
+  // The port is closed from the first cycle of the request, and the decision
+  // waits one cycle for the beat that the port register may still hold.
+  logic asked;
   logic decide;
   logic accept;
   logic drain_wait;
   logic run_next;
   logic [13:0] due;
 
-  assign decide = drain_request && !drain_answer;
+  assign decide = asked && !drain_answer;
   assign accept = decide && between_tiles && !drain_busy;
   assign drain_busy = drain_wait || drain_run;
   assign drain_start = drain_wait && settled && lanes_idle && headers_empty && (due == 0)
                      && records_empty && packer_idle;
   assign run_next = drain_start || (drain_run && !drain_finished);
-  assign open_next = !(accept || drain_wait || run_next);
+  assign open_next = !((drain_request && !drain_answer) || drain_wait || run_next);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      asked <= 1'b0;
       drain_answer <= 1'b0;
       drain_refused <= 1'b0;
       drain_wait <= 1'b0;
       drain_run <= 1'b0;
     end else begin
-      drain_answer <= drain_request;
+      asked <= drain_request;
+      drain_answer <= asked;
       if (decide) begin
         drain_refused <= !accept;
       end

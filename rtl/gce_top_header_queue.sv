@@ -111,19 +111,28 @@ module gce_top_header_queue
   assign {header_index, header_bin, header_count, header_flag} = read_entry;
 
   // Threshold send register
+  // Threshold send registers
+  // The count is registered at the send and the threshold one cycle later, so
+  // the egress_ready that leaves with a threshold already counts its entries.
+  logic                 send_held;
+  logic [BIN_WIDTH-1:0] send_bin;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      send_held <= 1'b0;
       threshold_valid <= 1'b0;
+      sent_count <= '0;
     end else begin
-      threshold_valid <= send;
+      send_held <= send;
+      threshold_valid <= send_held;
+      sent_count <= send ? send_entry[1 +: 11] : 11'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    threshold_bin <= send_entry[1+11 +: BIN_WIDTH];
+    send_bin <= send_entry[1+11 +: BIN_WIDTH];
+    threshold_bin <= send_bin;
   end
-
-  assign sent_count = send ? send_entry[1 +: 11] : 11'd0;
 
   // Assertion enable
   // The checks start after the first edge that samples the reset high. The

@@ -1,7 +1,8 @@
-// Ingress of the top: s_axis skid buffer, beat counting, framing checks, fill
-// regrouping and the dispatch register that feeds the outbound spine relays.
-// Beats are counted and checked as they are accepted, so the skid buffer only
-// holds beats that go to the lanes. A fill beat pair is sent as two lane
+// Ingress of the top: s_axis port register, skid buffer, beat counting,
+// framing checks, fill regrouping and the dispatch register that feeds the
+// outbound spine relays. Every accepted beat is first held in the port
+// register, and beats are counted and checked from there, so the skid buffer
+// only holds beats that go to the lanes. A fill beat pair is sent as two lane
 // cycles (j = 0 then j = 1), and the j = 1 words wait in the fill register
 // while the next even fill beat is taken into it.
 module gce_top_ingress
@@ -53,6 +54,36 @@ module gce_top_ingress
   assign s_axis_tready = ready_register && released;
   assign accept = s_axis_tvalid && s_axis_tready;
 
+  // Port register
+  // Nothing but the gate enable looks at the port in the cycle of the beat, and
+  // every decision below starts from these flops.
+  logic         port_valid;
+  logic [255:0] port_data;
+  logic         port_user;
+  logic         port_last;
+  logic         port_clk;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  gce_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= s_axis_tdata;
+    port_user <= s_axis_tuser;
+    port_last <= s_axis_tlast;
+  end
+
   // Beat counting and framing
   logic [9:0]  gradient_count;
   logic [10:0] fill_count;
@@ -64,11 +95,11 @@ module gce_top_ingress
   logic [9:0]  gradient_next;
   logic [10:0] fill_next;
 
-  assign discard = s_axis_tuser ? (gradient_count != 0) : (fill_count != 0);
-  assign expected_last = s_axis_tuser ? (fill_count == 11'd2047) : (gradient_count[5:0] == 6'd63);
-  assign keep = accept && !discard;
-  assign gradient_step = keep && !s_axis_tuser;
-  assign fill_step = keep && s_axis_tuser;
+  assign discard = port_user ? (gradient_count != 0) : (fill_count != 0);
+  assign expected_last = port_user ? (fill_count == 11'd2047) : (gradient_count[5:0] == 6'd63);
+  assign keep = port_valid && !discard;
+  assign gradient_step = keep && !port_user;
+  assign fill_step = keep && port_user;
   assign gradient_next = gradient_count + 10'(gradient_step);
   assign fill_next = fill_count + 11'(fill_step);
   assign between_tiles = (gradient_next == 0) && (fill_next == 0);
@@ -87,7 +118,7 @@ module gce_top_ingress
   logic framing_now;
   logic framing_seen;
 
-  assign framing_now = accept && (discard || (s_axis_tlast != expected_last));
+  assign framing_now = port_valid && (discard || (port_last != expected_last));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -100,15 +131,13 @@ module gce_top_ingress
   end
 
   // Skid buffer
-  // The j = 1 cycle of the last fill pair holds the dispatch register while a
+  // tready is set from registered state only, so it must leave room for the
+  // beat in the port register and for one more accepted at the next edge. The
+  // j = 1 cycle of the last fill pair also holds the dispatch register while a
   // gradient beat arrives, so the gradients after a fill keep one beat more in
-  // the buffer than the fill did. We give it three entries and lower tready at
-  // two while the newest beat is a fill beat, so the third is free for that beat.
-  localparam int ENTRIES = 3;
-
-  function automatic logic [1:0] next_slot(input logic [1:0] slot);
-    return (slot == 2'(ENTRIES - 1)) ? 2'd0 : slot + 2'd1;
-  endfunction
+  // the buffer than the fill did. We give it four entries and leave one of them
+  // free while the newest beat is a fill beat.
+  localparam int ENTRIES = 4;
 
   logic [255:0] entry_data [ENTRIES];
   logic         entry_kind [ENTRIES];
@@ -117,12 +146,12 @@ module gce_top_ingress
   logic [3:0]   entry_chunk [ENTRIES];
   logic [1:0]   write_slot;
   logic [1:0]   read_slot;
-  logic [1:0]   held;
-  logic [1:0]   held_next;
+  logic [2:0]   held;
+  logic [2:0]   held_next;
   logic         pop;
   logic         beat_first;
 
-  assign beat_first = s_axis_tuser ? (fill_count == 11'd1) : (gradient_count[5:0] == 6'd0);
+  assign beat_first = port_user ? (fill_count == 11'd1) : (gradient_count[5:0] == 6'd0);
 
   // Entries carry no reset, so their gates do not take the core reset.
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_slot
@@ -142,8 +171,8 @@ module gce_top_ingress
     logic [3:0]   chunk;
 
     always_ff @(posedge gated_clk) begin
-      data <= s_axis_tdata;
-      kind <= s_axis_tuser;
+      data <= port_data;
+      kind <= port_user;
       first <= beat_first;
       odd <= fill_count[0];
       chunk <= gradient_count[9:6];
@@ -159,11 +188,11 @@ module gce_top_ingress
   // Occupancy and tready
   logic       newest_fill;
   logic       newest_fill_next;
-  logic [1:0] held_limit;
+  logic [2:0] held_limit;
 
-  assign held_next = held + 2'(keep) - 2'(pop);
-  assign newest_fill_next = keep ? s_axis_tuser : newest_fill;
-  assign held_limit = newest_fill_next ? 2'(ENTRIES - 2) : 2'(ENTRIES - 1);
+  assign held_next = held + 3'(keep) - 3'(pop);
+  assign newest_fill_next = keep ? port_user : newest_fill;
+  assign held_limit = newest_fill_next ? 3'(ENTRIES - 1) : 3'(ENTRIES);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -173,13 +202,11 @@ module gce_top_ingress
       newest_fill <= 1'b0;
       ready_register <= 1'b0;
     end else begin
-      if (keep)
-        write_slot <= next_slot(write_slot);
-      if (pop)
-        read_slot <= next_slot(read_slot);
+      write_slot <= write_slot + 2'(keep);
+      read_slot <= read_slot + 2'(pop);
       held <= held_next;
       newest_fill <= newest_fill_next;
-      ready_register <= open_next && (held_next <= held_limit);
+      ready_register <= open_next && (held_next + 3'(ready_register) < held_limit);
     end
   end
 

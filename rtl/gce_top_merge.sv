@@ -51,19 +51,20 @@ module gce_top_merge
   end
 
   // Suffix sums within the slice, by a prefix network of three adder levels
-  logic        suffix_valid;
-  logic        suffix_spare;
-  logic [10:0] suffix [8];
-  logic [10:0] suffix_step [4][8];
+  // with a register after the second
+  logic [10:0] prefix_step [3][8];
+  logic        partial_valid;
+  logic        partial_spare;
+  logic [10:0] partial [8];
 
   always_comb begin
-    suffix_step[0] = bin_sum;
-    for (int level = 0; level < 3; level++) begin
+    prefix_step[0] = bin_sum;
+    for (int level = 0; level < 2; level++) begin
       for (int bin = 0; bin < 8; bin++) begin
         if (bin + (1 << level) < 8) begin
-          suffix_step[level+1][bin] = suffix_step[level][bin] + suffix_step[level][bin + (1 << level)];
+          prefix_step[level+1][bin] = prefix_step[level][bin] + prefix_step[level][bin + (1 << level)];
         end else begin
-          suffix_step[level+1][bin] = suffix_step[level][bin];
+          prefix_step[level+1][bin] = prefix_step[level][bin];
         end
       end
     end
@@ -71,16 +72,34 @@ module gce_top_merge
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      suffix_valid <= 1'b0;
+      partial_valid <= 1'b0;
     end else begin
-      suffix_valid <= sum_valid;
+      partial_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    suffix_spare <= sum_spare;
+    partial_spare <= sum_spare;
+    partial <= prefix_step[2];
+  end
+
+  // Suffix register
+  logic        suffix_valid;
+  logic        suffix_spare;
+  logic [10:0] suffix [8];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      suffix_valid <= 1'b0;
+    end else begin
+      suffix_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    suffix_spare <= partial_spare;
     for (int bin = 0; bin < 8; bin++) begin
-      suffix[bin] <= suffix_step[3][bin];
+      suffix[bin] <= (bin < 4) ? partial[bin] + partial[bin + 4] : partial[bin];
     end
   end
 

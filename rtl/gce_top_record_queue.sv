@@ -2,7 +2,9 @@
 // Record i of a push goes to bank (write bank + i) mod 16, so a row of up to
 // sixteen records is written in one cycle with one write per bank, and the
 // packer reads the five records at the read position from five consecutive
-// banks. Every entry has its own clock gate in place of a hold multiplexer.
+// banks. The row of every bank is registered when the packer takes a beat,
+// and the records are picked from those registers in the next cycle. Every
+// entry has its own clock gate in place of a hold multiplexer.
 // During a drain each lane cycle fills one row, and a beat pair reads half of
 // each of two rows, which is why the read row of a bank can follow either rule.
 //
@@ -34,6 +36,7 @@ module gce_top_record_queue
   input  logic         record_turn,
 
   input  logic [2:0]   pop_count,
+  input  logic         read_take,
   input  logic         drain_high,
   input  logic         drain_pair_done,
   output logic [25:0]  read_record [5],
@@ -126,7 +129,7 @@ module gce_top_record_queue
   end
 
   // Banks
-  logic [25:0] bank_read [BANKS];
+  logic [25:0] bank_row [BANKS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic            written;
@@ -178,11 +181,30 @@ module gce_top_record_queue
     end
 
     always_comb begin
-      bank_read[bank] = '0;
+      bank_row[bank] = '0;
       for (int row = 0; row < ROWS; row++) begin
-        bank_read[bank] = bank_read[bank] | (entries[row] & {26{read_rows[row]}});
+        bank_row[bank] = bank_row[bank] | (entries[row] & {26{read_rows[row]}});
       end
     end
+  end
+
+  // Read register, loaded with the beat that the packer takes
+  logic [25:0] bank_read [BANKS];
+  logic [3:0]  first_bank;
+  logic        turned;
+  logic        read_clk;
+
+  gce_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_take),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    bank_read <= bank_row;
+    first_bank <= read_bank;
+    turned <= drain_high;
   end
 
   // Five records from consecutive banks
@@ -190,7 +212,7 @@ module gce_top_record_queue
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      read_first[bank] = read_bank == 4'(bank);
+      read_first[bank] = first_bank == 4'(bank);
     end
     for (int place = 0; place < 5; place++) begin
       read_record[place] = '0;
@@ -208,8 +230,8 @@ module gce_top_record_queue
       logic [31:0] upper;
       lower = {bank_read[2*lane+1][25:10], bank_read[2*lane][25:10]};
       upper = {bank_read[2*lane+9][25:10], bank_read[2*lane+8][25:10]};
-      drain_beat[64*lane +: 32] = drain_high ? upper : lower;
-      drain_beat[64*lane+32 +: 32] = drain_high ? lower : upper;
+      drain_beat[64*lane +: 32] = turned ? upper : lower;
+      drain_beat[64*lane+32 +: 32] = turned ? lower : upper;
     end
   end
 
