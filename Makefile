@@ -178,9 +178,15 @@ clean-lane:
 # ---------------------------------------------------------------- own checks and CI
 include scripts/checks/checks.mk
 
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	python3 scripts/ci.py
+
+# Whole sign-off: every level to GDS, the sign-off command on the lane and then the top, then our own checks
+signoff: lane-final top-final
+	signoff run signoff/gce_lane.toml -j 6
+	signoff run signoff/gce_top.toml -j 6
+	$(MAKE) check-all
 include flow/top/top.mk
 
 FORCE:

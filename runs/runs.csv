@@ -4,3 +4,4 @@ lane_route_2,lane,routed and filled,69.0,0,5.0,0,0,2094.7,51350a0-dirty
 lane_route_3,lane,routed and filled,62.2,0,11.7,0,0,2149.5,51350a0-dirty
 lane_route_4,lane,routed and filled,62.2,0,11.7,0,0,2149.5,51350a0-dirty
 lane_route_5,lane,routed and filled,62.2,0,11.7,0,0,2149.5,423f145-dirty
+lane_signoff_7d427a3,lane,signed off,62.2,0,11.7,0,0,2149.5,7d427a3

@@ -7,7 +7,7 @@ gce_lane,excepted_endpoints,0
 gce_lane,exceptions,2
 gce_lane,hold_slack_ns,0.011681
 gce_lane,period_ns,0.943
-gce_lane,power_mw,40.567
+gce_lane,power_mw,40.5657
 gce_lane,setup_slack_ns,0.062176
 gce_lane,synth_cells,11297
 gce_lane,timed_endpoints,11698
