@@ -5,3 +5,5 @@ lane_route_3,lane,routed and filled,62.2,0,11.7,0,0,2149.5,51350a0-dirty
 lane_route_4,lane,routed and filled,62.2,0,11.7,0,0,2149.5,51350a0-dirty
 lane_route_5,lane,routed and filled,62.2,0,11.7,0,0,2149.5,423f145-dirty
 lane_signoff_7d427a3,lane,signed off,62.2,0,11.7,0,0,2149.5,7d427a3
+top_place_1,top,detailed placement,-81.5,-417,,,,9156,5b457d9
+top_place_2,top,detailed placement,-28.7,-49.8,,,,,7d427a3
