@@ -7,3 +7,7 @@ lane_route_5,lane,routed and filled,62.2,0,11.7,0,0,2149.5,423f145-dirty
 lane_signoff_7d427a3,lane,signed off,62.2,0,11.7,0,0,2149.5,7d427a3
 top_place_1,top,detailed placement,-81.5,-417,,,,9156,5b457d9
 top_place_2,top,detailed placement,-28.7,-49.8,,,,,7d427a3
+top_route_1,top,routed and filled (RTL before re-pipelining),-148.0,-1797,,0,0,,ead8dab-dirty
+top_route_2,top,detailed route stopped (310972 violations),,,,0,310972,,bf1d465-dirty
+top_route_3,top,global route stopped (577 edges short),,,,577,,,bf1d465-dirty
+top_route_4,top,routed and filled,24.9,0,6.2,0,0,11345.9,57235df-dirty

@@ -120,11 +120,14 @@ proc under_strap {x} {
 
 # Pins a given pitch apart on the layer's tracks, from a start coordinate on.
 # Along the south edge a pin that would fall under an M7 strap moves to the next free track.
+# The offset comes from the block's track grid, which differs from the LEF's, because
+# the router wants a pin drawn along the layer's direction to sit on a track.
 proc line_pins {bits layer from pitch edge} {
-    global pin_length
+    global pin_length block
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set track [microns [$tech_layer getPitch]]
-    set offset [microns [$tech_layer getOffset]]
+    set grid [$block findTrackGrid $tech_layer]
+    set offset [microns [lindex [expr {$edge eq "south" ? [$grid getGridX] : [$grid getGridY]}] 0]]
     set width [microns [$tech_layer getWidth]]
     set step [snap_down $pitch $track]
     set at [expr {$offset + [snap_up [expr {$from - $offset}] $track]}]

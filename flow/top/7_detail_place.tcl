@@ -16,8 +16,10 @@ buffer_ports
 detailed_placement
 
 # Repair
-# The scan_en tree is already built, so repair leaves those nets alone.
-foreach net [get_nets -quiet {scan_en scan_en_tree_*}] {
+# The leaf nets of the scan_en tree are already built, so repair leaves them
+# alone. The nets above them span the spine and are left to repair, which
+# buffers them against slew.
+foreach net [get_nets -quiet {scan_en_tree_0_*}] {
     set_dont_touch $net
 }
 estimate_parasitics -placement

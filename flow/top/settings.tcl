@@ -72,16 +72,59 @@ set lane_halo 1.08
 
 # Power grid
 # M7 straps cross the lanes' M6 supply pins, and the M8 and M9 mesh above them
-# stands for the NIC's grid, with M9 feed points on a 50 um grid.
+# stands for the NIC's grid. M9 is about 0.4 ohm a square, so a feed spreads
+# little along it. Both mesh layers carry a strap of each net every 6.25 um at
+# the layers' widest 2 um, which puts a third of each layer under each rail,
+# and feed points on a 50 um grid land on every eighth strap of their net. The spine's M5 straps
+# stand twice as close as the lane's, because a first estimate of the static
+# drop put most of it in the spine's rails.
 set m5_pitch 2.7
 set m6_pitch 5.4
-# M7 strap pairs (VDD, then VSS) from the core's west edge
+# M7 strap pairs, placed from the core's west edge
 set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch 5.44
 set m7_offset 2.0
-set m8_pitch 12.5
-set m9_pitch 25.0
+set mesh_width 2.0
+set mesh_pitch 6.25
+set m8_offset 3.0
+set m9_offset 4.0
 
 # Placement
-set place_density 0.60
+# The spine is about a third full, and at a target density of 0.6 the stream
+# registers and their hold buffers packed the spine's south edge over the
+# central channel past what the router could fill, so the cells are spread more.
+set place_density 0.45
+
+# Clock tree, times in ps
+# The lanes' clock pins sit at the west end of their pin edges, so the taps
+# stand at those x positions in the middle of the spine, and the root at the
+# centre of the four taps.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 50
+
+# Repair, in ps
+# Hold repair adds some 15,000 buffers at the top, most of them on scan inputs,
+# so it aims only a little above what sign-off needs.
+set setup_margin 10
+set hold_margin 6
+
+# Routing
+# Clock wires keep to M4 and above, near the M5 that the tree is priced as.
+set bottom_routing_layer M2
+set top_routing_layer M7
+set clock_layers M4-M7
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Drop estimate
+# Each lane draws what its own workload run gave (40.6 mW, most of it in its
+# macros). The top's cells switch at the activity below, to be replaced by the
+# workload's once the top's power run exists.
+set lane_power 0.0406
+set ir_activity 0.2
