@@ -97,7 +97,8 @@ The plan's review
      - Fixed. The lane drives the bit from a kept register whose input is
        tied low.
      - ``flat-timing`` check on the frozen design
-     - not run, the top is not routed
+     - the check passes on the routed design of c23104d, whose functional mode
+       has no unconstrained endpoint; the RTL is not frozen yet
    * - 9
      - A reset synchronizer on the AXI4-Lite side keeps ``s_axil_bvalid``
        high for two or three ``clk_ctl`` cycles into the reset.
@@ -113,15 +114,15 @@ The plan's review
      - Fixed. The ``clk_ctl`` tree is padded towards ``clk``'s latency and
        hold repair covers the rest on the crossing registers.
      - sign-off setup and hold at SS and FF
-     - not run at the top, which is not routed
+     - pass in the top's whole run on the layout of c23104d (hold +6.2 ps at
+       FF at worst)
    * - 11
      - The loop length depends on ``HIST_BINS``, from 22 to 28 cycles.
      - minor
      - Fixed. The loop is stated as 16 + ``HIST_BINS``/8 cycles, with
        ``HIST_BINS`` a multiple of 8.
      - ``histogram-loop`` check
-     - 29 cycles recorded, and the RTL now counts 31 (19 + ``B``/8), to be
-       measured again
+     - 31 cycles at ``HIST_BINS`` = 96 (19 + ``B``/8), measured at c23104d
    * - 12
      - Counted from the clock pin, egress data reaches the pins about 560 ps
        after the edge and misses the 425 ps output delay.
@@ -131,7 +132,7 @@ The plan's review
        ``clk`` was moved under the spine's centre, which shortens its trunk by
        about 300 um.
      - sign-off port budgets and slack
-     - lane passed, top not routed
+     - pass at both levels
 
 A second review
 ===============

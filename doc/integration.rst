@@ -112,8 +112,10 @@ plain timed path with no synchronizer. There are no asynchronous clocks.
 The port delays of *bannu-gce interface* (Timing at the ports) count from the
 mean clock arrival at the block's port registers, not from the clock pin. The
 NIC must therefore balance its own registers against the block's clock
-latency at those registers. That latency is given by the top's routed run,
-and the figure is recorded in ``runs/top_first_route.rst``. Inside the block
+latency at those registers. In the top's routed layout of commit c23104d the
+registers and the lanes are balanced to 498 ps at SS, and the ``clk_ctl``
+registers are padded to within 7 ps of it (run record of the top's first
+route). Inside the block
 the lanes' port budgets count in the same way. The lane takes 40% of the
 period (377.2 ps) on its side of the pin and the top 60% (565.8 ps), and the
 lane's sign-off run measures a mean arrival of 193 ps at SS at the lane's
@@ -235,6 +237,7 @@ These figures rest on estimates and must be treated as such.
   and 3 mW.
 * The NIC's supply, which the M9 feed points on a 50 um grid stand for.
 
-The block is not signed off. The top is placed but not yet routed, so its
-clock latency, its power and drop, and the flat timing of the top with its
-eight lanes are still open.
+The block is not signed off. The lane passes its whole sign-off run. The top
+is routed and its whole run passes timing, routing and LVS, and the flat
+timing of the top with its eight lanes passes. The top's DRC, its drop on VSS
+and a run on its mended configuration are still open.
