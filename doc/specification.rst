@@ -905,16 +905,19 @@ add, we split it.
 
    * - level
      - share
-     - at 0.63 V
+     - at 0.7 V
      - measured from
    * - lane
      - 1%
-     - 6.3 mV
+     - 7.0 mV
      - its M6 supply pins down
    * - top
      - 2%
-     - 12.6 mV
+     - 14.0 mV
      - its M9 feed points down to the lane pins
+
+The drop is analysed at the typical corner (0.7 V), where the sign-off
+command reads it.
 
 The top's feed points are on its M9 straps on a 50 um grid, which stands for
 the NIC's upper grid, and the integration notes say so. Each fakeram_256x64
@@ -923,8 +926,9 @@ of one lane count 4 x 4 + 3 = 19 mW.
 
 The lane's sign-off run gives 40.6 mW for the workload, of which the macros
 take 36.8 mW by their Liberty power, and a static drop of 6.46 mV (0.92%)
-against the lane's 1%. That leaves little room. The top has not been
-analysed yet.
+against the lane's 1%. That leaves little room. In the top's whole run on the
+layout of c23104d the workload gives 346 mW and a drop of 7.37 mV (1.05%) on
+VDD against the top's 2%.
 
 Estimates
 =========
@@ -934,3 +938,31 @@ sign-off derates them by 10%. Their read and setup times, the first-pass and
 second-pass paths through them, the lane's power and the IR drop that follows
 are therefore estimates. That includes the lane's setup slack, whose worst
 path starts at the residual read data register, and its 40.6 mW and 0.92%.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 7d427a3, after the top's placement called for
+its last change (the re-pipelined s_axis input, record queue read and merge).
+From then on an RTL change needs a reason from a report, a review or a failing
+test, and the late change to the lane is made as an ECO on the frozen
+database. The frozen outlines are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+   * - ``gce_lane``
+     - 135.54 x 67.77
+     - 9,185.5
+     - 135.54 x 66.69
+     - 9,039.2
+   * - ``gce_top``
+     - 583.092 x 199.260
+     - 116,186.9
+     - 576.180 x 192.780
+     - 111,076.0

@@ -7,8 +7,8 @@ import time
 STEPS = [
     ("model tests", "python3 -m pytest -q model"),
     ("case files rebuild", "python3 model/gen_cases.py --check"),
-    ("lane function", "signoff run signoff/gce_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_lane_function"),
-    ("top function", "signoff run signoff/gce_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function"),
+    ("lane function", "signoff run signoff/gce_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_lane_function"),
+    ("top function", "signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function"),
     ("lane flow to placement and equivalence", "make ci-lane"),
     ("lane floorplan check fails on a bad input", "make check-floorplan-bad"),
     ("lane stage checks fail on bad inputs", "make check-stage-bad"),
