@@ -598,11 +598,15 @@ clock slew of 30 ps.
 
 A lane's clock pin is the westmost pin of its pin edge, so the top's taps
 stand at those x positions in the middle of the spine, one per lane column,
-and each feeds the column's upper and lower lane and the spine registers
-nearby. The root sits at the centre of the four taps and is reached from the
-``clk`` pin at the centre of the south edge. The top's tree aims at 30 ps of
-skew and 50 ps of slew. The lanes' insertion delay comes from their timing
-views, and the top balances its own registers against it. Port budgets count
+and each feeds the column's upper and lower lane. ``clk`` runs from its pin at
+the centre of the south edge up the central channel to a hand-built trunk
+that reaches the four taps. The top's own registers hang on one balanced tree
+from the port rather than on the taps, because the tree builder does not
+balance the gated branches below a hand-built trunk: one tree per tap left
+about 145 ps of skew on the record queue's registers in the first route. The
+lanes' insertion delay comes from their timing views, and the registers and
+the lanes are padded to a common latency (498 ps at SS in the routed top of
+c23104d). Port budgets count
 from the mean clock arrival at the port registers, and the integration notes
 give that latency so that the NIC can balance its side.
 
