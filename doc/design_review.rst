@@ -50,8 +50,8 @@ The plan's review
        beats in the relays and room for one.
      - serious
      - Fixed. A lane lowers ``ingress_ready`` while fewer than
-       ``INGRESS_SLACK`` = 8 rows are free, and the top's skid buffer covers
-       ``s_axis``.
+       ``INGRESS_SLACK`` + 2 = 10 rows are free, and the top's skid buffer
+       covers ``s_axis``.
      - backpressure
      - pass
    * - 4
@@ -76,8 +76,8 @@ The plan's review
      - pass
    * - 6
      - Clock-gated histogram banks get no clock edge during the synchronous
-       reset, so their 1,024 count flops are unknown after power-up and stale
-       after a reset in mid-traffic.
+       reset, so their count flops (1,024 at the plan's 64 bins, 1,536 at 96)
+       are unknown after power-up and stale after a reset in mid-traffic.
      - serious
      - Fixed. A clock gate's enable includes its domain's reset.
      - ``reset-x`` check, core_reset
@@ -97,8 +97,8 @@ The plan's review
      - Fixed. The lane drives the bit from a kept register whose input is
        tied low.
      - ``flat-timing`` check on the frozen design
-     - the check passes on the routed design of c23104d, whose functional mode
-       has no unconstrained endpoint; the RTL is not frozen yet
+     - the check passes on the routed design of c23104d, built from the RTL
+       frozen at 7d427a3, whose functional mode has no unconstrained endpoint
    * - 9
      - A reset synchronizer on the AXI4-Lite side keeps ``s_axil_bvalid``
        high for two or three ``clk_ctl`` cycles into the reset.
@@ -119,8 +119,9 @@ The plan's review
    * - 11
      - The loop length depends on ``HIST_BINS``, from 22 to 28 cycles.
      - minor
-     - Fixed. The loop is stated as 16 + ``HIST_BINS``/8 cycles, with
-       ``HIST_BINS`` a multiple of 8.
+     - Fixed. The loop is stated as a function of ``HIST_BINS``, with
+       ``HIST_BINS`` a multiple of 8 (16 + ``HIST_BINS``/8 cycles in the plan,
+       19 + ``HIST_BINS``/8 as built).
      - ``histogram-loop`` check
      - 31 cycles at ``HIST_BINS`` = 96 (19 + ``B``/8), measured at c23104d
    * - 12
@@ -204,8 +205,9 @@ bench run after the ingress fix and in the lane's sign-off run
 ``clustered`` both measure exactly 16.0 elements a cycle. Before the fix the
 ingress lost one cycle after each fill, and ``clustered`` measured 15.984
 (*Lane: first route*). In the lane's sign-off run the testbench kills 96.7% of
-the lane's mutants and 95% of its control mutants. The top's mutant run has
-not been recorded yet.
+the lane's mutants and 95% of its control mutants. At the top the testbench
+kills 83.3% of 30 mutants and 90% of the control mutants (CI at c23104d),
+below the bar of 85%, and the item stands open in the pending list.
 
 The project's own checks give these results (``build/checks/figures.txt``).
 
@@ -219,7 +221,7 @@ The project's own checks give these results (``build/checks/figures.txt``).
    * - ``scan-shift-lane``, ``scan-shift-top``
      - pass, 4 and 8 chains
    * - ``histogram-loop``
-     - pass, 29 cycles, before the top gained two loop stages
+     - pass, 31 cycles
    * - ``lane-utilization``
      - pass, 52.64%
    * - ``lane-channels``
@@ -227,4 +229,4 @@ The project's own checks give these results (``build/checks/figures.txt``).
    * - ``slvt-share-lane``
      - pass, 0.00%
    * - ``slvt-share-top``, ``flat-timing``
-     - fail without a figure, because the top has no final netlist yet
+     - pass, 0.00% and 2.90 ps of worst slack, on the routed top of c23104d

@@ -47,8 +47,8 @@ each from a clean checkout.
 Each Liberty view is a timing model of the routed block at one corner, made
 with its extracted parasitics and without an input driving cell. The SRAM
 macros inside the lane have one typical Liberty view only (see *Estimates*).
-The lane's views exist today, and the top's follow with its first routed
-run.
+The views of both levels exist, the top's from its routed layout of c23104d
+(*Top: first route*).
 
 Pins
 ====
@@ -121,7 +121,7 @@ period (377.2 ps) on its side of the pin and the top 60% (565.8 ps), and the
 lane's sign-off run measures a mean arrival of 193 ps at SS at the lane's
 own registers.
 
-These ports are timed by rules that the contract does not list.
+These ports are timed by the following rules, which the contract also lists.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +142,8 @@ These ports are timed by rules that the contract does not list.
 Power
 =====
 
-The block's supply pins are the straps of an M8 and M9 mesh, with a 5 um strap
-of each net every 12.5 um on both layers. Below the mesh, M7 strap pairs at a
+The block's supply pins are the straps of an M8 and M9 mesh, with a 2 um strap
+of each net every 6.25 um on both layers. Below the mesh, M7 strap pairs at a
 pitch of 5.44 um cross the whole die and meet the lanes' M6 supply pins. The
 static IR drop analysis feeds the block at points on its M9 straps on a 50 um
 grid, which stand for the NIC's upper grid. The NIC's grid must deliver the
@@ -154,21 +154,23 @@ supply at those points, because the 3% per rail is spent inside the block.
 
    * - level
      - share of the 3% per rail
-     - at 0.63 V
+     - at 0.7 V
      - measured from
    * - top
      - 2%
-     - 12.6 mV
+     - 14.0 mV
      - the M9 feed points down to the lane pins
    * - lane
      - 1%
-     - 6.3 mV
+     - 7.0 mV
      - the lane's M6 supply pins down
 
 The analysis counts 4 mW for each fakeram_256x64 and 3 mW for each
 fakeregfile_128x64, or 19 mW for the five macros of a lane. The lane's
 sign-off run gives 40.6 mW for the workload and a drop of 6.46 mV (0.92%).
-The top's power and drop follow with its routed run.
+The drop is read at the typical corner (0.7 V). The top's whole sign-off run
+on the layout of c23104d gives 346 mW and a drop of 7.37 mV (1.05%) on VDD,
+and its drop on VSS has not been read yet.
 
 Resets
 ======
@@ -215,7 +217,7 @@ shift, with aligned rising edges.
      - 5,328, 5,328, 5,328, 5,336
    * - 4 to 6
      - the top's ``clk`` flops
-     - 5,127, 5,128, 5,128
+     - 5,585, 5,585, 5,585
    * - 7
      - the top's ``clk_ctl`` flops
      - 119
@@ -239,5 +241,5 @@ These figures rest on estimates and must be treated as such.
 
 The block is not signed off. The lane passes its whole sign-off run. The top
 is routed and its whole run passes timing, routing and LVS, and the flat
-timing of the top with its eight lanes passes. The top's DRC, its drop on VSS
-and a run on its mended configuration are still open.
+timing of the top with its eight lanes passes. The top's DRC, its drop on VSS,
+its mutant score and a run on its mended configuration are still open.

@@ -207,8 +207,8 @@ the data, are the following.
      - column sums of two lanes, bin sums over the four columns, suffix sums,
        scan against ``k'``
    * - header queue
-     - storage for 10 chunk results in arrival order and the threshold
-       register
+     - storage for 10 chunk results in arrival order, the send register and
+       the threshold register
    * - compaction and record queue
      - up to sixteen entries a row, placed in index order, stored as 26-bit
        records (BF16 value and 10-bit offset) in 16 banks of 26 rows
@@ -226,16 +226,16 @@ from the header queue when it builds the beat.
 Size of the top
 ---------------
 
-The top's own logic synthesizes to 32,146 standard cells with 15,502
-registers (``build/top/synth/synth_cells.txt``, the eight lane instances left
-out). The plan put it at about 21,000 cells, and the top's sign-off settings
-plan 24,000, whose size bar of 1.5 x 24,000 = 36,000 cells it meets. The
-record queue makes the difference. The burst case needs 412 records of 26
-bits waiting at once (see *Egress record queue*), and no SRAM macro is
+The top's own logic synthesizes to 34,710 standard cells with 16,874
+registers (the synthesis of the frozen RTL in *Top: first route*, the eight
+lane instances left out). The plan put it at about 21,000 cells, and the top's
+sign-off settings plan 24,000, whose size bar of 1.5 x 24,000 = 36,000 cells it
+meets. The record queue makes the difference. The burst case needs a depth of
+412 records of 26 bits (see *Egress record queue*), and no SRAM macro is
 available at the top, so the queue is built from 416 x 26 = 10,816 flops with
-one clock gate per record. Its flops and gates alone are 11,259 of the top's
-cells and 10,843 of its registers, and its row and bank selection adds a large
-share of the logic.
+one clock gate per record, plus a read register of one record per bank. Its
+flops and gates alone are 11,681 of the top's cells and 11,264 of its
+registers, and its row and bank selection adds a large share of the logic.
 
 Memories
 ========
@@ -297,7 +297,8 @@ write pointer w and read pointer r on the ring, both name the same row only
 when w = r, where the buffer is empty and there is nothing to read, or when
 w = r + 128, where it is full and the lane has already lowered
 ``ingress_ready``. We therefore rely on no read-during-write behaviour of the
-macro, and the wrapper model flags such a cycle as an error.
+macro, and its simulation model reads X in such a cycle, so a collision shows
+up as a data mismatch.
 
 At full rate three chunks can be live at once. With a loop of L cycles,
 chunk n's last beat at cycle 0 gives its second pass rows 0 to 63 in cycles L
@@ -354,10 +355,9 @@ cycles of margin. The send register holds the threshold back one cycle, so
 that the ``egress_ready`` level that leaves with a threshold already counts
 that chunk's entries as due. The lane's own threshold register follows at
 cycle 32. The ``histogram-loop`` check measures the loop in an RTL simulation
-and fails above 40 cycles. Its last recorded figure, 29 cycles
-(``build/checks/figures.txt``), was taken before the suffix sums were split
-into two stages and the send register was added, so the check has to be run
-again on this RTL.
+and fails above 40 cycles. On this RTL it measures 31 cycles
+(``build/checks/figures.txt``), up from 29 before the suffix sums were split
+into two stages and the send register was added (*Top: first placements*).
 
 A lane's bin count reaches at most 128 and fits 8 bits, a column's sum fits 9
 bits, and the merged count reaches at most 1,024 and fits 11 bits.
@@ -612,9 +612,9 @@ give that latency so that the NIC can balance its side.
 
 ``clk_ctl`` drives only the CSR block at the west end of the spine. Its tree
 is padded towards ``clk``'s latency at the CSR block, but the two trees share
-no buffer. With both near 440 ps, 5% early and late derates leave up to
-440 x 0.05 x 2 = 44 ps of skew that no matching removes, so hold repair covers
-the rest on the few crossing registers.
+no buffer. With both near 498 ps at SS, 5% early and late derates leave up
+to 498 x 0.05 x 2 = 50 ps of skew that no matching removes, so hold repair
+covers the rest on the few crossing registers.
 
 Resets
 ------
@@ -706,7 +706,7 @@ each ``gce_clock_gate``. A buffer sits between each chain's last flop and its
      - 5,328, 5,328, 5,328, 5,336
    * - top 4 to 6
      - the top's ``clk`` flops
-     - 5,127, 5,128, 5,128
+     - 5,585, 5,585, 5,585
    * - top 7
      - the top's ``clk_ctl`` flops
      - 119
@@ -818,13 +818,14 @@ the die edge on the site and row grids,
     die height = 2 x 3.24 + 2 x 67.77 + 57.24      = 199.260 um
 
 The core is 576.18 x 192.78 um (``build/top/1_floorplan.log``). The top's
-cells take 6,599 um2 in synthesis, a fifth of the spine's 32,980 um2.
+cells take 7,077 um2 in the synthesis of the frozen RTL, about a fifth of the
+spine's 32,980 um2.
 
 The top's grid has M5 straps in the spine at half the lane's pitch (2.7 um),
 because a first estimate put most of the static drop in the spine's rails,
 M6 straps at 5.4 um, M7 strap pairs at a pitch of 5.44 um over everything, which meet the lanes'
-M6 supply pins, and an M8 and M9 mesh with a 5 um strap of each net every
-12.5 um. Stream pins on the south edge avoid the tracks under the M7 straps.
+M6 supply pins, and an M8 and M9 mesh with a 2 um strap of each net every
+6.25 um. Stream pins on the south edge avoid the tracks under the M7 straps.
 
 Sizes set by the first synthesis
 --------------------------------
@@ -858,8 +859,8 @@ Sizes set by the first synthesis
      - ``gce_top_record_queue``
    * - top cells
      - 21,000
-     - 32,146
-     - ``build/top/synth/synth_cells.txt``
+     - 34,710
+     - synthesis of the frozen RTL
    * - die
      - 650 x 214 um
      - 583.092 x 199.260 um
@@ -894,9 +895,10 @@ The split follows from the wire on each side. Inside the lane a port register
 sits in the band next to its pin, while the top's side runs from a relay
 register in the spine to a lane pin up to about 100 um away. The lane's
 sign-off run met its share at every corner. The flat timing of both levels
-with extracted parasitics is the final word and has not been run yet,
-because the top is not routed. The timing of the top-level ports is given in
-*bannu-gce interface* (Timing at the ports).
+with extracted parasitics is the final word. The ``flat-timing`` check on the
+routed top of c23104d passes, with 20.3 ps of setup at SS in functional mode
+and 2.9 ps of hold in shift mode at worst. The timing of the top-level ports
+is given in *bannu-gce interface* (Timing at the ports).
 
 Power and IR drop
 =================
