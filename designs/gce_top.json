@@ -66,15 +66,15 @@
       "+test=workload",
       "+test=clustered",
       "+test=backpressure",
-      "+test=kvalues",
-      "+test=csr_midtile",
-      "+test=core_reset",
-      "+test=fp_edges",
-      "+test=fill_drain",
-      "+test=framing",
+      "+test=kvalues_fp_edges",
+      "+test=csr_midtile_fill_drain",
+      "+test=core_reset_framing",
       "+test=binbase_change",
       "+test=resets",
-      "+test=header_stall"
+      "+test=header_stall",
+      "+test=exact_threshold",
+      "+test=queue_full",
+      "+test=drain_race"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,7 +62,7 @@ The plan's review
      - Fixed. The scan ends at bin 0 with the total reached as the count.
        ``TOP_K`` = 0 sends nothing, a value above 1,024 acts as 1,024, and a
        lane counts only the sums that it may send.
-     - kvalues
+     - kvalues_fp_edges
      - pass, and the fall-back to bin 0 in the model's own tests
    * - 5
      - A ``BIN_BASE`` write at row 32 of a second pass bins the rest of the
@@ -70,9 +70,8 @@ The plan's review
        and the packer waits for entries that never come.
      - serious
      - Fixed. The configuration is captured per chunk at its first beat,
-       cleared only by the core reset, and a write applies from the next
-       chunk.
-     - csr_midtile, resets
+       and a write applies from the next chunk.
+     - csr_midtile_fill_drain, resets
      - pass
    * - 6
      - Clock-gated histogram banks get no clock edge during the synchronous
@@ -80,14 +79,14 @@ The plan's review
        are unknown after power-up and stale after a reset in mid-traffic.
      - serious
      - Fixed. A clock gate's enable includes its domain's reset.
-     - ``reset-x`` check, core_reset
+     - ``reset-x`` check, core_reset_framing
      - pass, 0 unknown samples
    * - 7
      - A finite sum from 0x7F7F8000 to 0x7F7FFFFF rounds to BF16 infinity.
        The residual becomes minus infinity and then NaN at the next step.
      - serious
      - Fixed. Such a sum is sent as the largest finite BF16 of its sign.
-     - fp_edges
+     - kvalues_fp_edges
      - pass
    * - 8
      - A spare histogram bit driven by a tie cell has no timed path through
@@ -185,7 +184,7 @@ A second review
      - Fixed. A drain waits until earlier chunks have written back and left
        egress, a fill waits until the lanes are idle, and the drain command's
        write response follows its registration in the core.
-     - fill_drain
+     - csr_midtile_fill_drain, drain_race
      - pass
 
 The reviewers also checked these and found them sound: the element-to-lane

@@ -64,8 +64,10 @@ The two clocks are synchronous. Every flop resets synchronously.
 Core reset
 ----------
 
-``rst_n`` clears the core: ingress, lanes, merge, egress queue and packer, the
-per-chunk copies of the configuration and the drain state. It must stay low
+``rst_n`` clears the core: ingress, lanes, merge, egress queue and packer and
+the drain state. The per-chunk copies of the configuration are not cleared,
+because each is written at its chunk's first beat before it is read. It must
+stay low
 for at least 8 ``clk`` cycles. Two ``clk`` edges after ``rst_n`` falls,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, and they stay low until at
 least 4 ``clk`` edges after ``rst_n`` rises. The first ``s_axis`` beat after
@@ -147,8 +149,10 @@ Fill and gradient beats do not mix inside a tile:
 * A gradient beat that arrives while a fill is incomplete (the fill count is
   not a multiple of 2,048) is accepted, discarded, and sets
   ``STATUS.framing_error``.
-* A fill beat waits at ``s_axis`` (``tready`` low) until every chunk accepted
-  before it has written back its residuals.
+* A fill beat's residuals are written only after every chunk accepted before
+  it has written back its own. Meanwhile the block may accept the first few
+  fill beats into its input buffer, and ``tready`` stays low once that buffer
+  is full.
 
 Egress stream, ``m_axis_``, on ``clk``
 --------------------------------------
@@ -352,7 +356,10 @@ Drain
 
 A write of ``CONTROL.drain`` = 1 is answered once the core has registered the
 command, within 8 ``clk_ctl`` cycles. From then on ``s_axis_tready`` stays
-low. The core waits until every chunk accepted before the command has written
+low. A beat accepted on ``s_axis`` before the response counts as arriving
+before the command, so a beat that starts a tile or a fill makes the drain
+complete with SLVERR. With OKAY, no beat is accepted until after the last drain
+beat. The core waits until every chunk accepted before the command has written
 back its residuals and left ``m_axis``, then sends the tile's 2,048 drain
 beats, and then accepts ``s_axis`` again. ``STATUS.drain_busy`` is high from
 the response to the last drain beat. A drain written while the gradient count

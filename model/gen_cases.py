@@ -13,6 +13,9 @@ import gce_model as gm
 CASES_DIRECTORY = gm.REPOSITORY / "tests" / "cases"
 MAX_LINES = 16384
 
+# Both resets between the parts of a joined case, at the core reset's minimum
+JOIN_RESET_CYCLES = 8
+
 # Stimulus opcodes
 OP_END = 0x00
 OP_BEAT = 0x01
@@ -179,6 +182,17 @@ class Case:
             text = "".join(f"{line:080x}\n" for line in lines)
             (folder / file_name).write_text(text)
         return len(stimulus), len(expected)
+
+
+def start_case(case, name, seed, bins):
+    """A new case, or the next part of a joined case after both resets."""
+    if case is None:
+        return Case(name, seed, bins)
+    case.sync()
+    case.control_reset(JOIN_RESET_CYCLES)
+    case.core_reset(JOIN_RESET_CYCLES)
+    case.random = random.Random(seed)
+    return case
 
 
 # Random values
@@ -472,11 +486,11 @@ FP_EDGE_PAIRS = [
 ]
 
 
-def case_fp_edges(bins):
+def case_fp_edges(bins, case=None):
     # Every chunk starts with the edge pairs and fills up with random bit
     # patterns and pairs of close exponents. Chunks alternate between sending
     # everything and sending nothing, so the drain shows both kinds of residual.
-    case = Case("fp_edges", 7, bins)
+    case = start_case(case, "fp_edges", 7, bins)
     rng = case.random
     plan = [1024, 0, 1024, 0, 300, 1024, 0, 1, 1024, 0, 1024, 600, 1024, 0, 1024, 0]
     residuals = []
@@ -513,8 +527,8 @@ def case_fp_edges(bins):
     return case
 
 
-def case_fill_drain(bins):
-    case = Case("fill_drain", 8, bins)
+def case_fill_drain(bins, case=None):
+    case = start_case(case, "fill_drain", 8, bins)
     rng = case.random
     case.write(gm.ADDRESS_TILE_BASE, 0x00010000)
     case.fill(random_residuals(rng, 85, 100))
@@ -534,8 +548,8 @@ def case_fill_drain(bins):
     return case
 
 
-def case_framing(bins):
-    case = Case("framing", 9, bins)
+def case_framing(bins, case=None):
+    case = start_case(case, "framing", 9, bins)
     rng = case.random
     residuals = random_residuals(rng, 85, 100)
 
@@ -611,17 +625,179 @@ def case_binbase_change(bins):
     return case
 
 
+# Thresholds of exact_threshold at 96 bins, one list per tile with its bin base
+EXACT_TILES = [
+    (100, [0, 2, 1, 5, 9, 17, 30, 41, 3, 0, 63, 64, 70, 85, 94, 95]),
+    (72, [1, 0, 4, 12, 25, 33, 48, 57, 2, 6, 66, 77, 90, 0, 1, 31]),
+]
+
+
+def gradient_in_bin(rng, target, base, bins):
+    """A BF16 gradient whose sum with a residual below 2**-96 falls in bin target."""
+    sign = rng.getrandbits(1) << 15
+    if target == 0:
+        return rng.choice([0x0000, 0x8000, random_bf16(rng, base - 30, base - 1)])
+    if target == bins - 1:
+        exponent = rng.randint(base + bins // 2 - 1, base + bins // 2 + 20)
+        return sign | (exponent << 7) | rng.getrandbits(7)
+
+    # Low mantissa bits stay clear of 0 and 63, so the sum keeps its bin
+    exponent = base + (target - 1) // 2
+    return sign | (exponent << 7) | (((target - 1) & 1) << 6) | rng.randint(1, 62)
+
+
+def exact_bins(chunk, threshold, bins):
+    """Target bin of every element of a chunk, in offset order.
+
+    Slot 0 of each lane runs through 64 consecutive bins, modulo B, from a
+    start that moves with the lane and the chunk. Slot 1 takes the bin 64
+    above (even chunks) or 64 below (odd chunks), so that every bin below
+    B - 64 meets its partner 64 bins up in the same beat, in either slot.
+    Bin T then keeps a single element and the others move one bin down.
+    """
+    shift = 64 if bins > 64 else bins // 2
+    pair = shift if chunk % 2 == 0 else bins - shift
+    targets = [0] * gm.CHUNK_ELEMENTS
+    for beat in range(gm.BEATS_PER_CHUNK):
+        for lane in range(gm.LANES):
+            first = (beat + 12 * lane + 37 * chunk) % bins
+            targets[tile_offset(0, beat, lane, 0)] = first
+            targets[tile_offset(0, beat, lane, 1)] = (first + pair) % bins
+    if threshold == 0:
+        return targets
+
+    # The lane and slot that keep bin T turn with the chunk
+    slot = 2 * (chunk % gm.LANES) + (chunk // gm.LANES) % 2
+    at_threshold = [offset for offset, target in enumerate(targets) if target == threshold]
+    owned = [offset for offset in at_threshold if offset % gm.ELEMENTS_PER_BEAT == slot]
+    kept = owned[0] if owned else tile_offset(0, chunk % gm.BEATS_PER_CHUNK, slot // 2, slot % 2)
+    for offset in at_threshold:
+        targets[offset] = threshold - 1
+    targets[kept] = threshold
+    return targets
+
+
+def check_exact_coverage(results, bins):
+    """Every lane and slot must put a sum into every bin at or above its
+    chunk's threshold, and every bin under B - 64 must share a beat with its
+    partner 64 up, in both slot orders, with the slot 1 sum at or above T."""
+    counted = set()
+    pairs = set()
+    for result in results:
+        for beat in range(gm.BEATS_PER_CHUNK):
+            for lane in range(gm.LANES):
+                low = result.bins[tile_offset(0, beat, lane, 0)]
+                high = result.bins[tile_offset(0, beat, lane, 1)]
+                if low >= result.threshold:
+                    counted.add((lane, 0, low))
+                if high >= result.threshold:
+                    counted.add((lane, 1, high))
+                    pairs.add((lane, low, high))
+    for lane in range(gm.LANES):
+        for index in range(bins):
+            assert (lane, 0, index) in counted and (lane, 1, index) in counted, (lane, index)
+        for index in range(bins - 64):
+            assert (lane, index, index + 64) in pairs and (lane, index + 64, index) in pairs, (lane, index)
+
+
+def case_exact_threshold(bins):
+    # Each chunk's k is the model's own total from bin T up, with a single sum
+    # in bin T, so one sum more or less at or above T moves the threshold. At
+    # T = 0 (k = 1024) the header's count shows it instead, and bin 0 then
+    # holds one sum of every lane and slot.
+    case = Case("exact_threshold", 11, bins)
+    rng = case.random
+
+    # Gradients and k of every chunk, from the residuals that each tile's fill will hold
+    tiles = []
+    for tile, (base, thresholds) in enumerate(EXACT_TILES):
+        residuals = random_residuals(rng, 10, 30)
+        chunks = []
+        for position, threshold_96 in enumerate(thresholds):
+            chunk = tile * gm.CHUNKS_PER_TILE + position
+            threshold = round(threshold_96 * (bins - 1) / 95)
+            targets = exact_bins(chunk, threshold, bins)
+            gradients = [gradient_in_bin(rng, target, base, bins) for target in targets]
+            start = gm.CHUNK_ELEMENTS * position
+            sums = [gm.fp32_add(gm.widen(gradient), residual)
+                    for gradient, residual in zip(gradients, residuals[start:start + gm.CHUNK_ELEMENTS])]
+            counts = [0] * bins
+            for total in sums:
+                counts[gm.bin_index(total, base, bins)] += 1
+            assert threshold == 0 or counts[threshold] == 1
+            chunks.append((gradients, sum(counts[threshold:]), threshold))
+        tiles.append((base, residuals, chunks))
+
+    # Each k is written in mid-chunk of the chunk before
+    schedule = [top_k for _, _, chunks in tiles for _, top_k, _ in chunks]
+    case.write(gm.ADDRESS_TOP_K, schedule[0])
+    for base, residuals, chunks in tiles:
+        if base != case.engine.bin_base:
+            case.write(gm.ADDRESS_BIN_BASE, base)
+        case.fill(residuals)
+        for gradients, top_k, threshold in chunks:
+            case.chunk(gradients, count=30)
+            number = len(case.chunk_results)
+            if number + 1 < len(schedule):
+                case.write(gm.ADDRESS_TOP_K, schedule[number + 1])
+            case.chunk(gradients, count=34, start=30)
+            result = case.chunk_results[-1]
+            assert (result.threshold, result.count) == (threshold, top_k)
+    check_exact_coverage(case.chunk_results, bins)
+    case.drain()
+    case.sync()
+    return case
+
+
+def case_queue_full(bins):
+    # Gradients sit at least eight times above the residuals, so every sum
+    # lands above bin 0 and k = 1024 sends them all. Each lane cycle of a
+    # second pass then brings a whole row of 16 records, and so does the drain.
+    # Chunks 5 and 11 leave 3 and 9 sums in bin 0 (zero gradients), which
+    # moves the first bank of every later row.
+    case = Case("queue_full", 12, bins)
+    rng = case.random
+    residuals = random_residuals(rng, 80, 98)
+    case.write(gm.ADDRESS_TOP_K, gm.CHUNK_ELEMENTS)
+    case.fill(residuals)
+    short = {5: 3, 11: 9}
+    for chunk in range(gm.CHUNKS_PER_TILE):
+        gradients = random_gradients(rng, 102, 127)
+        for offset in rng.sample(range(gm.CHUNK_ELEMENTS), short.get(chunk, 0)):
+            gradients[offset] = 0x0000
+        case.chunk(gradients, count=30)
+        following = gm.CHUNK_ELEMENTS - short.get(chunk + 1, 0)
+        if following != case.engine.top_k:
+            case.write(gm.ADDRESS_TOP_K, following)
+        case.chunk(gradients, count=34, start=30)
+        assert case.chunk_results[-1].count == gm.CHUNK_ELEMENTS - short.get(chunk, 0)
+    case.drain()
+    case.sync()
+    return case
+
+
+# Joined cases
+# The bench allows twelve runs, so pairs of cases that run under the same
+# back-pressure share one run. The second part starts after both resets, with
+# a fill, as the first does.
+def joined(name, first, second):
+    def build(bins):
+        case = first(bins)
+        case.name = name
+        return second(bins, case)
+    return build
+
+
 CASES = {
     "workload": case_workload,
     "clustered": case_clustered,
     "backpressure": case_backpressure,
-    "kvalues": case_kvalues,
-    "csr_midtile": case_csr_midtile,
-    "core_reset": case_core_reset,
-    "fp_edges": case_fp_edges,
-    "fill_drain": case_fill_drain,
-    "framing": case_framing,
+    "kvalues_fp_edges": joined("kvalues_fp_edges", case_kvalues, case_fp_edges),
+    "csr_midtile_fill_drain": joined("csr_midtile_fill_drain", case_csr_midtile, case_fill_drain),
+    "core_reset_framing": joined("core_reset_framing", case_core_reset, case_framing),
     "binbase_change": case_binbase_change,
+    "exact_threshold": case_exact_threshold,
+    "queue_full": case_queue_full,
 }
 
 

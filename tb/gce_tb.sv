@@ -213,6 +213,9 @@ module gce_tb;
   longint last_gradient_edge;
   int gradient_beats;
   longint last_progress_edge;
+  int beats_rewound;
+  int race_first_beat;
+  longint race_accept_edge;
 
   // Egress
 
@@ -221,6 +224,7 @@ module gce_tb;
   localparam int READY_BURSTS = 2;
   localparam int READY_BACKPRESSURE = 3;
   localparam int READY_STALL_ONCE = 4;
+  localparam int READY_SQUEEZE = 5;
 
   int ready_mode;
   int ready_percent;
@@ -253,6 +257,9 @@ module gce_tb;
   logic [31:0] tile_base_now;
   logic drain_forbidden;
   int drain_beats_before;
+  longint last_drain_edge;
+  logic race_checks;
+  int race_pattern;
 
   localparam int STRUCTURE_IDLE = 0;
   localparam int STRUCTURE_ENTRIES = 1;
@@ -407,6 +414,8 @@ module gce_tb;
 
   always @(clk_sample) begin : ingress_accept
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (beats_accepted == race_first_beat)
+        race_accept_edge = edge_count + 1;
       if (!beat_line[beats_accepted][256]) begin
         if (first_gradient_edge < 0)
           first_gradient_edge = edge_count + 1;
@@ -472,6 +481,16 @@ module gce_tb;
         end else begin
           m_axis_tready = random_below(100) < ready_percent;
         end
+      end
+      // Low for 32 to 63 cycles, which fills the record queue from empty,
+      // and high for 1 to 12, so that it fills again from a new position
+      READY_SQUEEZE: begin
+        if (stretch_left == 0) begin
+          burst_high = !burst_high;
+          stretch_left = burst_high ? 1 + random_below(12) : 32 + random_below(32);
+        end
+        stretch_left--;
+        m_axis_tready = burst_high;
       end
       READY_STALL_ONCE: begin
         if (!stretch_done && m_axis_tvalid === 1'b1) begin
@@ -580,6 +599,7 @@ module gce_tb;
         if (drain_count == FILL_BEATS) begin
           structure_state = STRUCTURE_IDLE;
           drains_completed++;
+          last_drain_edge = edge_count + 1;
         end
       end
 
@@ -624,6 +644,8 @@ module gce_tb;
     egress_beats++;
     last_progress_edge = edge_count;
     check_structure(m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast);
+    if (race_checks)
+      race_egress(m_axis_tdata, m_axis_tuser);
     if (expected_active)
       expected_compare(m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast);
   endfunction
@@ -674,6 +696,7 @@ module gce_tb;
   logic write_immediate;
   logic [1:0] write_response;
   logic write_completed;
+  longint write_response_edge;
 
   event read_start;
   event read_finish;
@@ -737,6 +760,7 @@ module gce_tb;
       if (s_axil_bready && s_axil_bvalid === 1'b1) begin
         write_response = s_axil_bresp;
         write_completed = 1'b1;
+        write_response_edge = edge_count + 1;
       end
       if (address_wait > 0)
         address_wait--;
@@ -1521,6 +1545,181 @@ module gce_tb;
     end
   endtask
 
+  // drain_race: a drain command written while the next beats wait at s_axis
+
+  localparam int RACE_EARLIEST = -8;
+  localparam int RACE_LATEST = 12;
+  localparam int RACE_FILL = 0;
+  localparam int RACE_GRADIENT = 1;
+
+  // Fill words are normal FP32 numbers with exponents 100 to 227, so a
+  // gradient below 2**-86 added to them leaves them as they are.
+  function automatic logic [31:0] race_word(input int pattern, input int index);
+    logic [31:0] mixed;
+    mixed = 32'(pattern) * 32'h9E37_79B1 ^ 32'(index) * 32'h85EB_CA6B;
+    mixed = mixed ^ (mixed >> 15);
+    return {mixed[31], 8'd100 + {1'b0, mixed[30:24]}, mixed[22:0]};
+  endfunction
+
+  function automatic logic [15:0] race_gradient(input int index);
+    logic [31:0] mixed;
+    mixed = 32'(index) * 32'hC2B2_AE35;
+    mixed = mixed ^ (mixed >> 13);
+    return {mixed[15], 8'd1 + 8'(mixed[14:7] % 40), mixed[6:0]};
+  endfunction
+
+  function automatic void push_race_fill(input int pattern);
+    logic [255:0] data;
+    for (int index = 0; index < FILL_BEATS * 8; index++) begin
+      data[32 * (index % 8) +: 32] = race_word(pattern, index);
+      if (index % 8 == 7)
+        push_beat(data, 1'b1, index == FILL_BEATS * 8 - 1);
+    end
+  endfunction
+
+  function automatic void push_race_tile(input int first);
+    logic [255:0] data;
+    for (int index = 0; index < CHUNKS_PER_TILE * CHUNK_ELEMENTS; index++) begin
+      data[16 * (index % 16) +: 16] = race_gradient(first + index);
+      if (index % 16 == 15)
+        push_beat(data, 1'b0, index % CHUNK_ELEMENTS == CHUNK_ELEMENTS - 1);
+    end
+  endfunction
+
+  // Drain beats must return the last fill. With k = 0 every chunk header has
+  // the threshold HIST_BINS and no entries.
+  function automatic void race_egress(input logic [255:0] data, input logic [1:0] user);
+    logic [255:0] wanted;
+    if (user == EGRESS_DRAIN) begin
+      for (int word = 0; word < 8; word++)
+        wanted[32 * word +: 32] = race_word(race_pattern, 8 * (drain_count - 1) + word);
+      if (data !== wanted)
+        fail($sformatf("drain beat %0d differs from fill %0d: %h, expected %h",
+                       drain_count - 1, race_pattern, data, wanted));
+    end else if (user == EGRESS_HEADER) begin
+      if (data[54:48] != 7'(HIST_BINS) || data[74:64] != 0)
+        fail($sformatf("header with threshold %0d and count %0d at k = 0", data[54:48], data[74:64]));
+      if (data[31:14] != 0)
+        fail($sformatf("header index base %h outside tile 0", data[31:0]));
+    end
+  endfunction
+
+  // Ingress store from its first slot again, once every beat is in
+  task automatic rewind_beats();
+    wait_beats_accepted(beats_released);
+    beats_rewound += beats_accepted;
+    beats_total = 0;
+    beats_released = 0;
+    beats_accepted = 0;
+  endtask
+
+  // The waiting beats are released release_delay clk cycles after a clk_ctl
+  // sample point and the write starts write_delay cycles after it. write_delay
+  // is even, so the write's valid always rises at a clk_ctl drive point, and
+  // the offset is release_delay - write_delay.
+  task automatic race_trial(input int kind, input int offset, inout int pattern, inout int gradient_first);
+    logic [1:0] response;
+    logic completed;
+    int release_delay;
+    int write_delay;
+    int drains_before;
+    int drain_beats_start;
+    int chunks_before;
+    string where;
+
+    if (kind == RACE_FILL)
+      where = $sformatf("fill beats at offset %0d", offset);
+    else
+      where = $sformatf("gradient beats at offset %0d", offset);
+    rewind_beats();
+    race_first_beat = 0;
+    race_accept_edge = -1;
+    drains_before = drains_completed;
+    drain_beats_start = drain_beats_seen;
+    chunks_before = chunks_completed;
+    if (kind == RACE_FILL) begin
+      push_race_fill(pattern + 1);
+    end else begin
+      push_race_tile(gradient_first);
+      gradient_first += CHUNKS_PER_TILE * CHUNK_ELEMENTS;
+    end
+
+    write_delay = offset < 0 ? ((1 - offset) / 2) * 2 : 0;
+    release_delay = write_delay + offset;
+    @(ctl_sample);
+    fork
+      begin
+        repeat (release_delay)
+          @(clk_sample);
+        release_beats();
+      end
+      begin
+        repeat (write_delay)
+          @(clk_sample);
+        axil_write(ADDRESS_CONTROL, 1, 4'h1, 1'b0, response, completed);
+      end
+    join
+
+    if (!completed || (response !== OKAY && response !== SLVERR)) begin
+      fail({"drain command with ", where, ": no proper response"});
+    end else if (response === OKAY) begin
+      while (drains_completed == drains_before && edge_count < write_response_edge + 3 * FILL_BEATS)
+        @(clk_sample);
+      if (drains_completed != drains_before + 1)
+        fail({"accepted drain with ", where, " did not complete"});
+      wait_beats_accepted(1);
+      if (race_accept_edge <= last_drain_edge)
+        fail($sformatf("accepted drain with %s: beat taken at edge %0d, before the last drain beat at %0d",
+                       where, race_accept_edge, last_drain_edge));
+    end else begin
+      wait_beats_accepted(1);
+      if (race_accept_edge >= write_response_edge)
+        fail($sformatf("refused drain with %s: response at edge %0d, first beat only at %0d",
+                       where, write_response_edge, race_accept_edge));
+    end
+
+    wait_beats_accepted(beats_released);
+    if (kind == RACE_GRADIENT) begin
+      while (chunks_completed < chunks_before + CHUNKS_PER_TILE && edge_count < race_accept_edge + 4 * 1024)
+        @(clk_sample);
+      if (chunks_completed != chunks_before + CHUNKS_PER_TILE)
+        fail({"tile after the drain command with ", where, " did not come back whole"});
+    end else begin
+      pattern++;
+    end
+    wait_cycles(32);
+    race_pattern = pattern;
+    if (drain_beats_seen != drain_beats_start + (response === OKAY ? FILL_BEATS : 0))
+      fail($sformatf("%0d drain beats after the drain command with %s", drain_beats_seen - drain_beats_start, where));
+    csr_check(ADDRESS_STATUS, 0, 32'h1);
+    if (response === OKAY)
+      $display("drain command with %s: OKAY", where);
+    else
+      $display("drain command with %s: SLVERR", where);
+  endtask
+
+  task automatic run_drain_race();
+    int pattern;
+    int gradient_first;
+
+    power_on_reset();
+    csr_write(ADDRESS_TOP_K, 0, OKAY);
+    pattern = 1;
+    gradient_first = 0;
+    race_pattern = pattern;
+    race_checks = 1'b1;
+    push_race_fill(pattern);
+    release_beats();
+    wait_beats_accepted(beats_released);
+    wait_cycles(32);
+
+    for (int offset = RACE_EARLIEST; offset <= RACE_LATEST; offset++) begin
+      race_trial(RACE_FILL, offset, pattern, gradient_first);
+      race_trial(RACE_GRADIENT, offset, pattern, gradient_first);
+    end
+    race_first_beat = -1;
+  endtask
+
   // Start state
 
   function automatic void start_state();
@@ -1555,6 +1754,7 @@ module gce_tb;
     beats_total = 0;
     beats_released = 0;
     beats_accepted = 0;
+    beats_rewound = 0;
     beat_pending = 1'b0;
     ingress_gap_percent = 0;
     first_gradient_edge = -1;
@@ -1586,6 +1786,12 @@ module gce_tb;
     tile_base_now = '0;
     drain_forbidden = 1'b0;
     drain_beats_before = 0;
+    last_drain_edge = -1;
+    write_response_edge = -1;
+    race_first_beat = -1;
+    race_accept_edge = -1;
+    race_checks = 1'b0;
+    race_pattern = 0;
     structure_reset();
   endfunction
 
@@ -1630,20 +1836,25 @@ module gce_tb;
         ready_mode = READY_BURSTS;
         axil_random = 1'b1;
       end
-      "kvalues", "fp_edges": begin
+      "kvalues_fp_edges": begin
         ready_mode = READY_RANDOM;
         ready_percent = 85;
         ingress_gap_percent = 10;
         axil_random = 1'b1;
       end
-      "csr_midtile", "fill_drain": begin
+      "csr_midtile_fill_drain": begin
         ready_mode = READY_RANDOM;
         ready_percent = 75;
         axil_random = 1'b1;
       end
-      "core_reset", "framing": begin
+      "core_reset_framing": begin
         ready_mode = READY_RANDOM;
         ready_percent = 90;
+      end
+      "exact_threshold": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 90;
+        axil_random = 1'b1;
       end
       "header_stall": begin
         ready_mode = READY_STALL_ONCE;
@@ -1653,6 +1864,12 @@ module gce_tb;
         ready_mode = READY_RANDOM;
         ready_percent = 70;
       end
+      "drain_race":
+        ready_mode = READY_ALWAYS;
+      "queue_full": begin
+        ready_mode = READY_SQUEEZE;
+        axil_random = 1'b1;
+      end
       default:
         abort_run({"unknown test ", test_name});
     endcase
@@ -1661,6 +1878,8 @@ module gce_tb;
       run_header_stall();
     else if (test_name == "resets")
       run_resets();
+    else if (test_name == "drain_race")
+      run_drain_race();
     else
       run_case(case_name);
     if (ready_mode == READY_BACKPRESSURE && !stretch_done)
@@ -1710,7 +1929,8 @@ module gce_tb;
 
     total = errors + s_axis_violations + m_axis_violations + axil_violations;
     $display("test %s: %0d cycles, %0d beats in, %0d beats out, %0d chunks, %0d drains",
-             test_name, edge_count, beats_accepted, egress_beats, chunks_completed, drains_completed);
+             test_name, edge_count, beats_rewound + beats_accepted, egress_beats, chunks_completed,
+             drains_completed);
     if (total == 0)
       $display("BENCH PASS");
     else
