@@ -531,8 +531,8 @@ parity. Three copies would do, and four keep the selection to two bits of the
 chunk number. At the top a chunk's ``TOP_K`` and index base are consumed when
 its result is written, 27 cycles after its last beat reaches the lanes, and
 the first beat of chunk n+2 is dispatched at least 64 cycles after the last
-beat of chunk n. Two copies are therefore enough there. The copies are
-cleared only by ``rst_n``.
+beat of chunk n. Two copies are therefore enough there. The copies have no
+reset, because each is written at its chunk's first beat before it is read.
 
 Fill and drain
 ==============
@@ -688,7 +688,13 @@ Both modes are timed at SS 0.63 V 100 C for setup and at SS and FF for hold.
 Scan is full. Flops are replaced by scan flops after the floorplan and
 stitched by location after global placement. Each lane has four chains, and
 the top keeps separate chains for each clock domain so that no chain crosses
-between clocks. ``scan_en`` gets a buffer tree and is also the test enable of
+between clocks. Once the top's clock tree is built, each of its own chains is
+stitched again with the same flops, one clock branch at a time (branches in
+the order of the band, the flops of a branch in the direction of travel).
+Stitched by location alone, neighbours in a chain sat on different branches,
+mostly behind different clock gates, and hold repair put about 12,500 buffers
+on scan inputs. Stitched by branch, the top needs about 3,400 hold buffers in
+all. ``scan_en`` gets a buffer tree and is also the test enable of
 each ``gce_clock_gate``. A buffer sits between each chain's last flop and its
 ``scan_out`` port, because that flop also drives logic.
 

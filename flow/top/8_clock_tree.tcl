@@ -248,6 +248,144 @@ pad [list get_pins [$control_root getName]/A] {mean_arrival $control_flops clk_c
 global_connect
 detailed_placement
 
+# Scan chains by clock branch
+# The top's chains were stitched by location before the tree, so neighbours in
+# a chain often hang on different branches, mostly behind different clock
+# gates, and the skew between them cost some 12,000 hold buffers on scan
+# inputs. Each chain keeps its flops but now takes them one branch at a time,
+# the branches in the band's order east and back west, and a branch's flops in
+# the direction of travel.
+proc scan_successor {net} {
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDFH* $master_name] && [[$term getMTerm] getName] eq "SI"} {
+            return $inst
+        }
+        if {[string match BUF* $master_name]} {
+            set found [scan_successor [[$inst findITerm Y] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+# The load on a net that leads to a port, directly or through buffers
+proc port_load {net port} {
+    if {[lsearch -exact [$net getBTerms] $port] >= 0} {
+        return $port
+    }
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                && [port_load [[$inst findITerm Y] getNet] $port] ne ""} {
+            return $term
+        }
+    }
+    return ""
+}
+
+proc centre_x {inst} {
+    set box [$inst getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+proc centre_y {inst} {
+    set box [$inst getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+foreach number [concat $core_chains $control_chains] {
+    set head [[$block findBTerm "scan_in\[$number\]"] getNet]
+    set flops {}
+    set seen {}
+    set inst [scan_successor $head]
+    while {$inst ne ""} {
+        if {[dict exists $seen $inst]} {
+            error "scan restitch: chain $number loops at [$inst getName]"
+        }
+        dict set seen $inst 1
+        lappend flops $inst
+        set inst [scan_successor [[$inst findITerm QN] getNet]]
+    }
+    set scan_out [$block findBTerm "scan_out\[$number\]"]
+    set tail [port_load [[[lindex $flops end] findITerm QN] getNet] $scan_out]
+    if {$tail eq ""} {
+        error "scan restitch: chain $number does not end at its scan_out"
+    }
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+
+    # Branches in the band's loop order, by the centre of their flops
+    set branches {}
+    foreach inst $flops {
+        dict lappend branches [[$inst findITerm CLK] getNet] $inst
+    }
+    set centres {}
+    dict for {net members} $branches {
+        set x 0
+        set y 0
+        foreach inst $members {
+            set x [expr {$x + [centre_x $inst]}]
+            set y [expr {$y + [centre_y $inst]}]
+        }
+        lappend centres [list $net [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set by_y [lsort -real -decreasing -index 2 $centres]
+    set half [expr {([llength $by_y] + 1) / 2}]
+    set order {}
+    foreach centre [lsort -real -index 1 [lrange $by_y 0 [expr {$half - 1}]]] {
+        set members [lmap inst [dict get $branches [lindex $centre 0]] { list $inst [centre_x $inst] }]
+        lappend order {*}[lmap member [lsort -integer -index 1 $members] { lindex $member 0 }]
+    }
+    foreach centre [lsort -real -decreasing -index 1 [lrange $by_y $half end]] {
+        set members [lmap inst [dict get $branches [lindex $centre 0]] { list $inst [centre_x $inst] }]
+        lappend order {*}[lmap member [lsort -integer -decreasing -index 1 $members] { lindex $member 0 }]
+    }
+
+    # A chain must not end on a synchronizer's first stage
+    if {[string match *reset_sync* [[lindex $order end] getName]]} {
+        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+
+    foreach inst $flops {
+        [$inst findITerm SI] disconnect
+    }
+    set previous $head
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    puts "scan restitch: chain $number holds [llength $order] flops on [dict size $branches] clock branches"
+}
+
+# Buffers left without a load
+set removed 1
+set dead 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || ([llength [$out getBTerms]] == 0 && [llength [$out getITerms]] == 1)} {
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL"} {
+                odb::dbNet_destroy $out
+            }
+            set removed 1
+            incr dead
+        }
+    }
+}
+puts "scan restitch: $dead buffers left without a load removed"
+
 # Constraints again, now that port budgets can follow the tree
 set ::clock_tree_built 1
 read_sdc $func_sdc

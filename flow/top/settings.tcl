@@ -108,8 +108,8 @@ set clock_max_skew 30
 set clock_max_slew 50
 
 # Repair, in ps
-# Hold repair adds some 15,000 buffers at the top, most of them on scan inputs,
-# so it aims only a little above what sign-off needs.
+# Hold repair adds some 3,400 buffers at the top, about 1,300 of them on the
+# lanes' outputs, so it aims only a little above what sign-off needs.
 set setup_margin 10
 set hold_margin 6
 
