@@ -11,3 +11,6 @@ top_route_1,top,routed and filled (RTL before re-pipelining),-148.0,-1797,,0,0,,
 top_route_2,top,detailed route stopped (310972 violations),,,,0,310972,,bf1d465-dirty
 top_route_3,top,global route stopped (577 edges short),,,,577,,,bf1d465-dirty
 top_route_4,top,routed and filled,24.9,0,6.2,0,0,11345.9,57235df-dirty
+top_route_5,top,routed and filled (chains stitched by clock branch),23.6,0,4.1,0,0,10456.1,46fe63f
+top_signoff_46fe63f,top,signed off,23.6,0,4.1,0,0,10456.1,46fe63f
+lane_signoff_46fe63f,lane,signed off,62.2,0,11.7,0,0,2149.5,46fe63f

@@ -12,3 +12,17 @@ gce_lane,setup_slack_ns,0.062176
 gce_lane,synth_cells,11297
 gce_lane,timed_endpoints,11698
 gce_lane,wire_length_um,90524.5
+gce_top,bench_ingress_elements_per_cycle,16
+gce_top,cell_area_um2,10456.1
+gce_top,core_area_um2,31736
+gce_top,die_area_um2,116187
+gce_top,excepted_endpoints,4
+gce_top,exceptions,6
+gce_top,hold_slack_ns,0.004103
+gce_top,max_delays_ns,0.943
+gce_top,period_ns,0.943
+gce_top,power_mw,345.478
+gce_top,setup_slack_ns,0.023573
+gce_top,synth_cells,34710
+gce_top,timed_endpoints,69944
+gce_top,wire_length_um,711367
