@@ -96,7 +96,7 @@ The plan's review
      - Fixed. The lane drives the bit from a kept register whose input is
        tied low.
      - ``flat-timing`` check on the frozen design
-     - the check passes on the routed design of c23104d, built from the RTL
+     - the check passes on the routed design of 46fe63f, built from the RTL
        frozen at 7d427a3, whose functional mode has no unconstrained endpoint
    * - 9
      - A reset synchronizer on the AXI4-Lite side keeps ``s_axil_bvalid``
@@ -113,8 +113,8 @@ The plan's review
      - Fixed. The ``clk_ctl`` tree is padded towards ``clk``'s latency and
        hold repair covers the rest on the crossing registers.
      - sign-off setup and hold at SS and FF
-     - pass in the top's whole run on the layout of c23104d (hold +6.2 ps at
-       FF at worst)
+     - pass in the top's whole run at 46fe63f (hold +4.1 ps at FF at
+       worst)
    * - 11
      - The loop length depends on ``HIST_BINS``, from 22 to 28 cycles.
      - minor
@@ -122,7 +122,7 @@ The plan's review
        ``HIST_BINS`` a multiple of 8 (16 + ``HIST_BINS``/8 cycles in the plan,
        19 + ``HIST_BINS``/8 as built).
      - ``histogram-loop`` check
-     - 31 cycles at ``HIST_BINS`` = 96 (19 + ``B``/8), measured at c23104d
+     - 31 cycles at ``HIST_BINS`` = 96 (19 + ``B``/8), measured at 46fe63f
    * - 12
      - Counted from the clock pin, egress data reaches the pins about 560 ps
        after the edge and misses the 425 ps output delay.
@@ -198,15 +198,13 @@ slack and the IR split.
 Covering runs
 =============
 
-The bench results are those of the twelve runs of ``gce_tb`` in the top's
-bench run after the ingress fix and in the lane's sign-off run
-(``lane_route_5`` in the runs table). Every run passes, and ``workload`` and
-``clustered`` both measure exactly 16.0 elements a cycle. Before the fix the
-ingress lost one cycle after each fill, and ``clustered`` measured 15.984
-(*Lane: first route*). In the lane's sign-off run the testbench kills 96.7% of
-the lane's mutants and 95% of its control mutants. At the top the testbench
-kills 83.3% of 30 mutants and 90% of the control mutants (CI at c23104d),
-below the bar of 85%, and the item stands open in the pending list.
+The bench results are those of the twelve runs of ``gce_tb`` in the whole
+sign-off runs of both levels at 46fe63f. Every run passes, and ``workload``
+and ``clustered`` both measure exactly 16.0 elements a cycle. Before the
+ingress fix the ingress lost one cycle after each fill, and ``clustered``
+measured 15.984 (*Lane: first route*). The testbench kills 96.7% of the
+lane's mutants and 95% of its control mutants, and 93.3% of the top's mutants
+and all of its control mutants (*Top: sign-off*).
 
 The project's own checks give these results (``build/checks/figures.txt``).
 
@@ -228,4 +226,4 @@ The project's own checks give these results (``build/checks/figures.txt``).
    * - ``slvt-share-lane``
      - pass, 0.00%
    * - ``slvt-share-top``, ``flat-timing``
-     - pass, 0.00% and 2.90 ps of worst slack, on the routed top of c23104d
+     - pass, 0.00% and 2.50 ps of worst slack, on the routed top of 46fe63f

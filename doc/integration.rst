@@ -47,8 +47,8 @@ each from a clean checkout.
 Each Liberty view is a timing model of the routed block at one corner, made
 with its extracted parasitics and without an input driving cell. The SRAM
 macros inside the lane have one typical Liberty view only (see *Estimates*).
-The views of both levels exist, the top's from its routed layout of c23104d
-(*Top: first route*).
+The views of both levels exist, the top's from its routed layout of 46fe63f
+(*Top: sign-off*).
 
 Pins
 ====
@@ -112,7 +112,7 @@ plain timed path with no synchronizer. There are no asynchronous clocks.
 The port delays of *bannu-gce interface* (Timing at the ports) count from the
 mean clock arrival at the block's port registers, not from the clock pin. The
 NIC must therefore balance its own registers against the block's clock
-latency at those registers. In the top's routed layout of commit c23104d the
+latency at those registers. In the top's routed layout of commit 46fe63f the
 registers and the lanes are balanced to 498 ps at SS, and the ``clk_ctl``
 registers are padded to within 7 ps of it (run record of the top's first
 route). Inside the block
@@ -169,8 +169,8 @@ The analysis counts 4 mW for each fakeram_256x64 and 3 mW for each
 fakeregfile_128x64, or 19 mW for the five macros of a lane. The lane's
 sign-off run gives 40.6 mW for the workload and a drop of 6.46 mV (0.92%).
 The drop is read at the typical corner (0.7 V). The top's whole sign-off run
-on the layout of c23104d gives 346 mW and a drop of 7.37 mV (1.05%) on VDD,
-and its drop on VSS has not been read yet.
+at 46fe63f gives 345.5 mW and a drop of 7.37 mV (1.05%) on VDD and 8.02 mV
+(1.15%) on VSS.
 
 Resets
 ======
@@ -239,7 +239,6 @@ These figures rest on estimates and must be treated as such.
   and 3 mW.
 * The NIC's supply, which the M9 feed points on a 50 um grid stand for.
 
-The block is not signed off. The lane passes its whole sign-off run. The top
-is routed and its whole run passes timing, routing and LVS, and the flat
-timing of the top with its eight lanes passes. The top's DRC, its drop on VSS,
-its mutant score and a run on its mended configuration are still open.
+Both levels are signed off at commit 46fe63f: each whole sign-off run ends
+in SIGNOFF PASS, and the flat timing of the top with its eight lanes passes
+(*Top: sign-off*).

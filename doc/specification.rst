@@ -606,7 +606,7 @@ balance the gated branches below a hand-built trunk: one tree per tap left
 about 145 ps of skew on the record queue's registers in the first route. The
 lanes' insertion delay comes from their timing views, and the registers and
 the lanes are padded to a common latency (498 ps at SS in the routed top of
-c23104d). Port budgets count
+46fe63f). Port budgets count
 from the mean clock arrival at the port registers, and the integration notes
 give that latency so that the NIC can balance its side.
 
@@ -902,8 +902,8 @@ sits in the band next to its pin, while the top's side runs from a relay
 register in the spine to a lane pin up to about 100 um away. The lane's
 sign-off run met its share at every corner. The flat timing of both levels
 with extracted parasitics is the final word. The ``flat-timing`` check on the
-routed top of c23104d passes, with 20.3 ps of setup at SS in functional mode
-and 2.9 ps of hold in shift mode at worst. The timing of the top-level ports
+routed top of 46fe63f passes, with 22.8 ps of setup at SS in functional mode
+and 2.5 ps of hold in shift mode at worst. The timing of the top-level ports
 is given in *bannu-gce interface* (Timing at the ports).
 
 Power and IR drop
@@ -938,9 +938,9 @@ of one lane count 4 x 4 + 3 = 19 mW.
 
 The lane's sign-off run gives 40.6 mW for the workload, of which the macros
 take 36.8 mW by their Liberty power, and a static drop of 6.46 mV (0.92%)
-against the lane's 1%. That leaves little room. In the top's whole run on the
-layout of c23104d the workload gives 346 mW and a drop of 7.37 mV (1.05%) on
-VDD against the top's 2%.
+against the lane's 1%. That leaves little room. In the top's whole run at
+46fe63f the workload gives 345.5 mW and a drop of 7.37 mV (1.05%) on VDD and
+8.02 mV (1.15%) on VSS against the top's 2%.
 
 Estimates
 =========
