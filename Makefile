@@ -173,7 +173,7 @@ clean-lane:
 	rm -rf $(LANE)
 
 # ---------------------------------------------------------------- top
-# The top's flow is added here: include flow/top/top.mk
+# The top's flow and the late change are included at the end
 
 # ---------------------------------------------------------------- own checks and CI
 include scripts/checks/checks.mk
@@ -182,11 +182,15 @@ include scripts/checks/checks.mk
 ci:
 	python3 scripts/ci.py
 
-# Whole sign-off: every level to GDS, the sign-off command on the lane and then the top, then our own checks
-signoff: lane-final top-final
+# Whole sign-off: every level to GDS, the late change on it, the sign-off command
+# on the lane and then the top, before and after the change, then our own checks
+signoff: lane-final top-final eco
 	signoff run signoff/gce_lane.toml -j 6
 	signoff run signoff/gce_top.toml -j 6
+	signoff run signoff/gce_lane_eco.toml -j 6
+	signoff run signoff/gce_top_eco.toml -j 6
 	$(MAKE) check-all
 include flow/top/top.mk
+include flow/eco/eco.mk
 
 FORCE:

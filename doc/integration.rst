@@ -50,6 +50,13 @@ macros inside the lane have one typical Liberty view only (see *Estimates*).
 The views of both levels exist, the top's from its routed layout of 46fe63f
 (*Top: sign-off*).
 
+After the late change (``make eco``) the same views stand under
+``build/eco/lane/`` and ``build/eco/top/``: the changed lane's database,
+GDS, netlist, Liberty and SPEF, and the top's GDS with the changed lane
+merged in and its Liberty and SPEF timed with the changed lane's views. The
+lane's LEF, pins and pin order, the top's database and every SDC are those
+of the frozen design.
+
 Pins
 ====
 

@@ -209,7 +209,9 @@ Header beat, ``tuser`` = 0, ``tkeep`` = all ones:
    * - ``[74:64]``
      - entry count (0 to 1,024)
    * - ``[80]``
-     - flag, reserved (the OR of the lanes' spare histogram bits over the chunk)
+     - flag: the OR of the lanes' spare histogram bits over the chunk, which is
+       0 in the frozen design and marks a chunk with a non-finite sum after
+       the late change
    * - others
      - 0
 
@@ -415,6 +417,21 @@ widened value, zero of its own sign if that difference would be subnormal,
 and +0 when the difference is zero or the sum is not finite. The new residual
 of an element that is not sent is the whole sum.
 
+Non-finite sums after the late change
+-------------------------------------
+
+The late change, built as an ECO on the frozen lane (*bannu-gce
+specification*, Late change), changes the rules above for a non-finite sum
+(biased exponent 255, an infinity or a NaN) and for header bit ``[80]``.
+Everything else stays as it is.
+
+* A non-finite sum is not counted in any bin, so it never moves the threshold,
+  and the header's entry count stays the number of entries that follow.
+* A non-finite sum is never sent, whatever its bin and ``T``.
+* Its new residual is +0, also when ``k`` = 0.
+* Header bit ``[80]`` is 1 when at least one sum of the chunk, in any lane,
+  was non-finite, and 0 otherwise.
+
 Fill and drain
 --------------
 
@@ -493,7 +510,9 @@ to east.
    * - ``histogram_spare``
      - 1
      - out
-     - spare bit, driven low by a kept register
+     - spare bit, driven low by a kept register in the frozen design; after
+       the late change, high with every slice of a chunk that held a
+       non-finite sum
    * - ``threshold_valid``
      - 1
      - in

@@ -978,3 +978,49 @@ database. The frozen outlines are these.
      - 116,186.9
      - 576.180 x 192.780
      - 111,076.0
+
+Late change
+===========
+
+After the frozen design was signed off, the lane took one late change: a
+non-finite sum (from an overflowed loss scale) is never sent, leaves a
+residual of +0 and raises a flag of its chunk that reaches header bit
+``[80]`` through the histogram's spare bit (*bannu-gce interface*,
+Non-finite sums after the late change). The top already ORs the lanes' spare
+bits into that header bit, so the top's RTL and layout do not change.
+
+The change is an RTL patch in ``eco/``, which ``make eco`` applies to a copy
+of the sources together with the matching test patch, and a script on the
+frozen lane database in ``flow/eco/``. The RTL copy is synthesized only so
+that sign-off can prove the changed layout equal to it.
+
+The patched RTL changes four places in the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - change
+   * - ``count_bin``, first pass
+     - all ones for a non-finite sum, which no bin matches, so the histogram
+       does not count it
+   * - ``send``, second pass
+     - also requires a finite sum
+   * - ``new_residual``, second pass
+     - +0 for a non-finite sum
+   * - ``u_histogram``
+     - a flag for each bank, set by a counted non-finite sum and cleared with
+       the bank's last slice, drives ``histogram_spare`` during the readout
+
+The script (``flow/eco/1_logic.tcl``) adds the same logic as gates beside the
+registers that it feeds. The first pass reads the sum's exponent where it
+enters the chunk buffer macro and ORs its all-ones detection into the seven
+``count_bin`` inputs of each element. The second pass reads the exponent from
+the inverted outputs of the ``pass_sum_3`` registers, clears the
+``egress_valid`` input unless the lane is draining, and ANDs each of the 64
+``write_data`` inputs with a finite flag (four copies of it for each element,
+eight loads each). Two new flops hold the banks' flags. The second script
+(``flow/eco/2_route.tcl``) locks every cell of the frozen layout and marks it
+untouchable, places the new cells in free space, repairs timing with new
+buffers only, strips the wires of every net that gained or lost a pin, and
+routes those nets again before the fillers go back.

@@ -2,7 +2,7 @@
 
 .PHONY: check-all check-all-bad \
         check-reset-x check-scan-shift check-slvt-share check-lane-channels check-lane-utilization \
-        check-histogram-loop check-flat-timing check-flat-timing-lane \
+        check-histogram-loop check-flat-timing check-flat-timing-lane check-flat-timing-eco \
         check-reset-x-bad check-scan-shift-bad check-slvt-share-bad check-lane-channels-bad \
         check-lane-utilization-bad check-histogram-loop-bad check-flat-timing-bad
 
@@ -44,7 +44,15 @@ CHECK_flat-timing := python3 $(CHECK_SCRIPTS)/flat_timing.py --timer '$(CHECK_TI
     --lane-spef 'build/lane/views/gce_lane_{corner}.spef' \
     --mode func=constraints/gce_top_func.sdc --mode shift=constraints/gce_top_shift.sdc --out $(CHECKS)/flat
 
-CHECK_NAMES := reset-x scan-shift slvt-share lane-channels lane-utilization histogram-loop flat-timing
+# The same flat timing after the late change: the changed lane in the frozen top
+CHECK_flat-timing-eco := python3 $(CHECK_SCRIPTS)/flat_timing.py --name flat-timing-eco --timer '$(CHECK_TIMER)' \
+    --jobs $(CHECK_JOBS) --top gce_top --top-netlist build/eco/top/final.v \
+    --top-spef 'build/eco/top/views/gce_top_{corner}.spef' \
+    --lane-netlist build/eco/lane/final.v --lane-netlist build/eco/lane/views/gce_lane.v \
+    --lane-spef 'build/eco/lane/views/gce_lane_{corner}.spef' \
+    --mode func=constraints/gce_top_func.sdc --mode shift=constraints/gce_top_shift.sdc --out $(CHECKS)/flat_eco
+
+CHECK_NAMES := reset-x scan-shift slvt-share lane-channels lane-utilization histogram-loop flat-timing flat-timing-eco
 
 # The same commands on bad inputs
 BAD_reset-x := python3 $(CHECK_SCRIPTS)/reset_x.py $(CHECK_SIM) \
@@ -96,6 +104,8 @@ define bad_run
       echo "$(1): failed on its bad input without a figure"; exit 1; fi; \
   echo "$(1): failed on its bad input, as it must" )
 endef
+
+BAD_flat-timing-eco := $(BAD_flat-timing)
 
 $(CHECK_NAMES:%=check-%-bad): check-%-bad:
 	@mkdir -p $(CHECKS)/bad

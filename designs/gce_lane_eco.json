@@ -1,0 +1,91 @@
+{
+  "top": "gce_lane",
+  "files": [
+    "build/eco/src/rtl/gce_pkg.sv",
+    "build/eco/src/rtl/gce_bf16_round.sv",
+    "build/eco/src/rtl/gce_bin_index.sv",
+    "build/eco/src/rtl/gce_clock_gate.sv",
+    "build/eco/src/rtl/gce_fp32_add.sv",
+    "build/eco/src/rtl/gce_lane.sv",
+    "build/eco/src/rtl/gce_lane_histogram.sv",
+    "build/eco/src/rtl/gce_lane_residual.sv",
+    "build/eco/src/rtl/gce_sram_chunk.sv",
+    "build/eco/src/rtl/gce_sram_residual.sv"
+  ],
+  "inc": [
+    "build/eco/src/rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "gce_tb",
+    "files": [
+      "build/eco/src/rtl/gce_reset_sync.sv",
+      "build/eco/src/rtl/gce_top.sv",
+      "build/eco/src/rtl/gce_top_compact.sv",
+      "build/eco/src/rtl/gce_top_control.sv",
+      "build/eco/src/rtl/gce_top_csr.sv",
+      "build/eco/src/rtl/gce_top_header_queue.sv",
+      "build/eco/src/rtl/gce_top_ingress.sv",
+      "build/eco/src/rtl/gce_top_merge.sv",
+      "build/eco/src/rtl/gce_top_packer.sv",
+      "build/eco/src/rtl/gce_top_record_queue.sv",
+      "build/eco/src/rtl/gce_top_relay.sv",
+      "build/eco/src/tb/gce_tb_axil_check.sv",
+      "build/eco/src/tb/gce_tb_stream_check.sv",
+      "build/eco/src/tb/gce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=clustered +cases=build/eco/src/tests/cases",
+      "+test=backpressure +cases=build/eco/src/tests/cases",
+      "+test=kvalues_fp_edges +cases=build/eco/src/tests/cases",
+      "+test=csr_midtile_fill_drain +cases=build/eco/src/tests/cases",
+      "+test=core_reset_framing +cases=build/eco/src/tests/cases",
+      "+test=binbase_change +cases=build/eco/src/tests/cases",
+      "+test=resets +cases=build/eco/src/tests/cases",
+      "+test=header_stall +cases=build/eco/src/tests/cases",
+      "+test=exact_threshold +cases=build/eco/src/tests/cases",
+      "+test=queue_full +cases=build/eco/src/tests/cases",
+      "+test=drain_race +cases=build/eco/src/tests/cases"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gce_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_elements_per_cycle",
+    "claimed": 16.0
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gce_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
