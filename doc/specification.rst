@@ -1024,3 +1024,7 @@ eight loads each). Two new flops hold the banks' flags. The second script
 untouchable, places the new cells in free space, repairs timing with new
 buffers only, strips the wires of every net that gained or lost a pin, and
 routes those nets again before the fillers go back.
+
+Both levels pass their whole sign-off runs after the change, and the flat
+timing of the top with the changed lanes passes (*Late change: non-finite
+sums (ECO)* gives the figures).

@@ -14,3 +14,5 @@ top_route_4,top,routed and filled,24.9,0,6.2,0,0,11345.9,57235df-dirty
 top_route_5,top,routed and filled (chains stitched by clock branch),23.6,0,4.1,0,0,10456.1,46fe63f
 top_signoff_46fe63f,top,signed off,23.6,0,4.1,0,0,10456.1,46fe63f
 lane_signoff_46fe63f,lane,signed off,62.2,0,11.7,0,0,2149.5,46fe63f
+lane_eco_4bace59,lane,ECO routed and signed off,61.6,0,11.1,0,0,2165.0,4bace59
+top_eco_4bace59,top,ECO (changed lanes) signed off,23.0,0,4.1,0,0,10456.1,4bace59

@@ -176,6 +176,14 @@ The project's own checks (``make check-all``) pass on the same layout, and
 the flat timing of both levels gives +22.8 ps of setup (func, SS) and +2.5 ps
 of hold at worst (shift, SS, from ``scan_in[5]``) (``runs/flat_timing_excerpt.txt``).
 
+Two review runs with ``--seed 2`` on the same layout drew other samples.
+DRC on another 236 windows passed (``PASS drc 3 of 3 items passed, 1316 s``),
+and another draw of mutants passed too (all and control), with two survivors
+that cannot change an output of the frozen design: the merge's flag register
+inverted where it feeds itself, whose value reaches the header only through
+the spare bits that every lane holds at 0, and the chunk buffer's read enable
+held at 1, whose extra reads are never used.
+
 Two points are left as they are. The hold margin is small at FF (+4.1 ps,
 from an input port) and in the flat timing (+2.5 ps). The DRC deck ran on 236
 of the die's 1,180 windows, which the command draws, so the rest of the die

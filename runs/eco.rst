@@ -1,0 +1,102 @@
+=================================
+Late change: non-finite sums (ECO)
+=================================
+
+The late change makes the lane drop non-finite sums: such a sum is not
+counted, not sent, leaves a residual of +0, and raises its chunk's flag in
+header bit ``[80]`` through the histogram's spare bit (*bannu-gce interface*,
+Non-finite sums after the late change). ``make eco`` builds it from the frozen
+lane database of 46fe63f, and the specification's Late change section
+describes the logic.
+
+The patch and the gates
+=======================
+
+The first version of the RTL patch wrote back the rounding path's residual for
+a non-finite sum, relying on the adder to give only infinities and the
+canonical NaN, whose low half is zero, so that the residual came out +0.
+Written as gates, the change cleared the ``write_data`` inputs instead. The
+equivalence proof of the gates against that RTL failed, because the chunk
+buffer macro is a free input to the proof and can return a NaN with a payload
+in its low half::
+
+    Verdict: NOT-EQUIVALENT (exit 1)
+    the designs differ at u_residual.g_macro[0].u_sram.u_macro.wd_in[63] in frame 6
+
+The RTL now says +0 for a non-finite sum outright, which is what the interface
+asks for, and the same proof passes. The script adds 133 cells and two flops
+and moves the inputs of 81 registers (14 ``count_bin``, 2 ``egress_valid``, 64
+``write_data`` and ``histogram_spare``). Placement and repair then add 45
+buffers, and rebuild three small cones among the new gates. The frozen cells
+are locked and untouchable throughout, so none of them is moved, resized or
+removed. ``runs/lane_eco_instances.txt`` lists every added cell with its
+place, and every register whose input changed.
+
+The test patch gives the model the new rules and adds a case part,
+``nonfinite``, as the third part of the ``kvalues_fp_edges`` run. It has the
+five kinds of non-finite sum (both infinities, NaN from a NaN residual,
+opposite infinities and overflow of two finite operands) in every lane, slot
+and position of the chunk, chunks with none right after flagged ones, ``k`` of
+0 and 1,024, and ``k`` set so that a counted non-finite sum would change the
+header's count or move the threshold, with a drain that reads every +0
+residual back. On the frozen RTL that run fails (the first error: count 1,024
+with no flag where 1,023 with the flag is expected), and on the changed RTL
+all twelve runs pass.
+
+Results
+=======
+
+Both whole runs after the change end in SIGNOFF PASS at commit 4bace59
+(``runs/gce_lane_eco_signoff_excerpt.txt``,
+``runs/gce_top_eco_signoff_excerpt.txt``). The lane's ``frozen`` check finds
+no port, pin, outline or placement change and no moved, resized or removed
+cell, with the two flag flops the only new clock sinks. The top's netlist is
+unchanged against the frozen one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane, frozen
+     - lane, after the change
+     - top, frozen
+     - top, after the change
+   * - setup slack, func SS
+     - +62.2 ps
+     - +61.6 ps
+     - +23.6 ps
+     - +23.0 ps
+   * - hold slack, FF
+     - +11.7 ps
+     - +11.1 ps
+     - +4.1 ps
+     - +4.1 ps
+   * - standard-cell area
+     - 2,149.5 um2
+     - 2,165.0 um2
+     - 10,456.1 um2
+     - 10,456.1 um2
+   * - IR drop, worst rail
+     - 0.92%
+     - 0.92%
+     - 1.15%
+     - 1.15%
+   * - power of the workload
+     - 40.6 mW
+     - 40.6 mW
+     - 345.5 mW
+     - 345.7 mW
+   * - mutants, all and control
+     - 96.7%, 95%
+     - 96.7%, 95%
+     - 93.3%, 100%
+     - 93.3%, 100%
+
+The flat timing of the top with the changed lanes passes with +21.9 ps of
+setup (func, SS) and +2.9 ps of hold at worst (shift, SS)
+(``runs/flat_timing_excerpt.txt``). The whole ECO, from the frozen lane
+database to the top's views, takes about a minute and a half.
+
+Not done for the changed design: the scan shift, four-state reset, SLVT and
+histogram loop checks, which ran on the frozen design only. The two flag
+flops are plain flops outside the scan chains.
