@@ -97,6 +97,8 @@ setup (func, SS) and +2.9 ps of hold at worst (shift, SS)
 (``runs/flat_timing_excerpt.txt``). The whole ECO, from the frozen lane
 database to the top's views, takes about a minute and a half.
 
-Not done for the changed design: the scan shift, four-state reset, SLVT and
-histogram loop checks, which ran on the frozen design only. The two flag
-flops are plain flops outside the scan chains.
+The scan shift through every chain of the changed lane and of the top with
+the changed lanes, and the four-state reset simulation of the changed RTL,
+pass as well (``reset-x-eco``, ``scan-shift-eco`` in ``make check-all``,
+at 16e8073). Not run for the changed design: the SLVT share and histogram
+loop checks. The two flag flops are plain flops outside the scan chains.

@@ -3,6 +3,7 @@
 .PHONY: check-all check-all-bad \
         check-reset-x check-scan-shift check-slvt-share check-lane-channels check-lane-utilization \
         check-histogram-loop check-flat-timing check-flat-timing-lane check-flat-timing-eco \
+        check-reset-x-eco check-scan-shift-eco \
         check-reset-x-bad check-scan-shift-bad check-slvt-share-bad check-lane-channels-bad \
         check-lane-utilization-bad check-histogram-loop-bad check-flat-timing-bad
 
@@ -52,7 +53,16 @@ CHECK_flat-timing-eco := python3 $(CHECK_SCRIPTS)/flat_timing.py --name flat-tim
     --lane-spef 'build/eco/lane/views/gce_lane_{corner}.spef' \
     --mode func=constraints/gce_top_func.sdc --mode shift=constraints/gce_top_shift.sdc --out $(CHECKS)/flat_eco
 
-CHECK_NAMES := reset-x scan-shift slvt-share lane-channels lane-utilization histogram-loop flat-timing flat-timing-eco
+# Reset and scan after the late change: the changed RTL, and the changed lane's netlist in the frozen top
+CHECK_reset-x-eco := python3 $(CHECK_SCRIPTS)/reset_x.py --name reset-x-eco $(CHECK_SIM) \
+    --design designs/gce_top_eco.json --out $(CHECKS)/reset_x_eco
+
+CHECK_scan-shift-eco := python3 $(CHECK_SCRIPTS)/scan_shift.py --name scan-shift-eco $(CHECK_SIM) \
+    --netlist-option='$(SIM_NETLIST_OPTIONS) $(SIM_SHIFT_OPTIONS)' --level lane --level top \
+    --lane-netlist build/eco/lane/final.v --top-netlist build/eco/top/final.v --out $(CHECKS)/scan_shift_eco
+
+CHECK_NAMES := reset-x scan-shift slvt-share lane-channels lane-utilization histogram-loop flat-timing \
+    flat-timing-eco reset-x-eco scan-shift-eco
 
 # The same commands on bad inputs
 BAD_reset-x := python3 $(CHECK_SCRIPTS)/reset_x.py $(CHECK_SIM) \
@@ -106,6 +116,8 @@ define bad_run
 endef
 
 BAD_flat-timing-eco := $(BAD_flat-timing)
+BAD_reset-x-eco := $(BAD_reset-x)
+BAD_scan-shift-eco := $(BAD_scan-shift)
 
 $(CHECK_NAMES:%=check-%-bad): check-%-bad:
 	@mkdir -p $(CHECKS)/bad

@@ -45,5 +45,7 @@ if __name__ == "__main__":
     parser.add_argument("--cycles", type=int, default=200)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--out", default="build/checks/reset_x")
+    parser.add_argument("--name", default=NAME, help="name of the verdict line")
     arguments = parser.parse_args()
+    NAME = arguments.name
     run(NAME, "samples", lambda: main(arguments))

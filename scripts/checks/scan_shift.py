@@ -134,5 +134,7 @@ if __name__ == "__main__":
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", default="build/checks/scan_shift")
+    parser.add_argument("--name", default=NAME, help="name of the verdict line")
     arguments = parser.parse_args()
+    NAME = arguments.name
     run(NAME, "chains", lambda: main(arguments))
