@@ -100,5 +100,5 @@ database to the top's views, takes about a minute and a half.
 The scan shift through every chain of the changed lane and of the top with
 the changed lanes, and the four-state reset simulation of the changed RTL,
 pass as well (``reset-x-eco``, ``scan-shift-eco`` in ``make check-all``,
-at 16e8073). Not run for the changed design: the SLVT share and histogram
+at 0bf3a93). Not run for the changed design: the SLVT share and histogram
 loop checks. The two flag flops are plain flops outside the scan chains.
