@@ -1,7 +1,7 @@
 # gce_lane: the lane partition, hardened once and placed eight times
 kind = "block"
 kit = "asap7"
-cells = 48000                      # ceiling: twice the 24,000-cell estimate
+cells = 24000                      # ceiling: about twice the 11,300 cells synthesized at HIST_BINS = 96
 
 [limits]
 ir_drop_pct = 1.0                  # the lane's share of 3% per rail; the top has 2%
@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw = { fakeram_256x64 = 4.0, fakeregfile_128x64 = 3.0 }
+
+# The frozen outline: 135.54 x 67.77 um, from 53% utilization at the first floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 9186

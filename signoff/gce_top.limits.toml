@@ -1,7 +1,7 @@
 # gce_top: the top logic and the eight placed lanes
 kind = "block"
 kit = "asap7"
-cells = 24000                      # ceiling: twice the 12,000-cell estimate of the top's own logic
+cells = 70000                      # ceiling: about twice the top's own 34,700 synthesized cells, most of them in the egress record queue
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of 3% per rail; each lane has 1%
@@ -54,3 +54,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_ingress_elements_per_cycle"
 min = 16.0
+
+# The frozen outline: 583.092 x 199.260 um, eight lanes, three 11.34 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 116187
