@@ -24,13 +24,35 @@ in its low half::
     the designs differ at u_residual.g_macro[0].u_sram.u_macro.wd_in[63] in frame 6
 
 The RTL now says +0 for a non-finite sum outright, which is what the interface
-asks for, and the same proof passes. The script adds 133 cells and two flops
-and moves the inputs of 81 registers (14 ``count_bin``, 2 ``egress_valid``, 64
-``write_data`` and ``histogram_spare``). Placement and repair then add 45
-buffers, and rebuild three small cones among the new gates. The frozen cells
-are locked and untouchable throughout, so none of them is moved, resized or
-removed. ``runs/lane_eco_instances.txt`` lists every added cell with its
-place, and every register whose input changed.
+asks for, and the same proof passes. The script adds 133 cells, the two flag
+flops among them, and moves the inputs of 81 registers (14 ``count_bin``, 2
+``egress_valid``, 64 ``write_data`` and ``histogram_spare``). Placement and
+repair then add the buffers. The frozen cells are locked and untouchable
+throughout, so none of them is moved, resized or removed.
+``runs/lane_eco_instances.txt``, written by ``make eco-record`` from the
+ECO's own lists, gives every added cell with its place and every input that
+the change connects.
+
+Scan
+====
+
+In the first version (4bace59) the two flag flops were plain flops on no
+chain, so the changed lane was not full scan. The scan-shift check did not
+see it, because it traced the chains and never counted the flops left off
+them. It now counts every flop of the netlist, and on the changed lane's
+netlist of 4bace59 it fails, naming the two flag flops.
+
+The script now builds the flags as scan flops (``SDFHx1``, the twin of the
+plain flop it used) and puts each one into the chain link that its place
+lengthens least. Both are placed beside ``u_histogram.histogram_spare``, so
+both go into the link that fed that flop's scan input, which came from a hold
+buffer of the frozen tree::
+
+    eco: scan: eco_nonfinite_0 goes in ahead of u_histogram.histogram_spare$_DFF_P_, on link net2028 (0.0 um more wire)
+    eco: scan: eco_nonfinite_1 goes in ahead of u_histogram.histogram_spare$_DFF_P_, on link eco_nonfinite_0_low (0.0 um more wire)
+
+That chain grows by two flops. The scan ports and the number of chains stay
+as frozen, and the three changed scan inputs are in the instance list.
 
 The test patch gives the model the new rules and adds a case part,
 ``nonfinite``, as the third part of the ``kvalues_fp_edges`` run. It has the

@@ -1,5 +1,6 @@
 # Late change on the frozen lane, as gates: a non-finite sum is not counted and
 # not sent, leaves a residual of +0 and raises its chunk's flag on histogram_spare.
+# The two flag registers are scan flops, stitched into the nearest chain links.
 # The equivalence check of sign-off holds these gates to the changed RTL.
 
 source flow/lane/settings.tcl
@@ -141,7 +142,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 set slice_zero [add_gate slice_zero AND4x1_ASAP7_75t_R [list A [lindex $slice_low 0] B [lindex $slice_low 1] C [lindex $slice_low 2] D [lindex $slice_low 3]] $near]
 
-set flag_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
+# The flags are scan flops, like every other register of the lane
+set flag_master [$db findMaster [dict get $scan_flop_map DFFHQNx1]_ASAP7_75t_L]
 set flags {}
 foreach flag_bank {0 1} bank_net [list $bank_low $bank] read_net [list $read_bank_low $read_bank] {
     set flop [odb::dbInst_create $block $flag_master eco_nonfinite_$flag_bank]
@@ -164,6 +166,71 @@ foreach flag_bank {0 1} bank_net [list $bank_low $bank] read_net [list $read_ban
     lappend flags $flag
 }
 
+# Scan
+# Each flag flop goes into the chain link that its place lengthens least, between the
+# link's driver (a flop, a hold buffer or scan_in) and the scan flop that the link feeds.
+# Ports and the number of chains stay as frozen.
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc driver_place {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [centre [[$term getInst] getBBox]]
+        }
+    }
+    foreach term [$net getBTerms] {
+        return [centre [$term getBBox]]
+    }
+    error "eco: scan link [$net getName] has no driver"
+}
+
+set scan_changed {}
+foreach flag_bank {0 1} {
+    set flop [find_inst eco_nonfinite_$flag_bank]
+    set place [centre [$flop getBBox]]
+    set best ""
+    foreach inst [$block getInsts] {
+        if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set link [[$inst findITerm SI] getNet]
+        if {$link eq "NULL" && [string match eco_nonfinite_* [$inst getName]]} {
+            continue
+        } elseif {$link eq "NULL"} {
+            error "eco: scan flop [$inst getName] has no scan input"
+        }
+        set from [driver_place $link]
+        set to [centre [$inst getBBox]]
+        set cost [expr {[distance $from $place] + [distance $place $to] - [distance $from $to]}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+
+    set scan_in [$best findITerm SI]
+    set link [$scan_in getNet]
+    $scan_in disconnect
+    [$flop findITerm SI] connect $link
+    [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+    $scan_in connect [[$flop findITerm QN] getNet]
+    lappend scan_changed [$best getName] [$flop getName]
+    puts [format "eco: scan: %s goes in ahead of %s, on link %s (%.1f um more wire)" [$flop getName] \
+        [$best getName] [$link getName] [expr {double($best_cost) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Scan inputs as stitched, for the record
+set scan_report {}
+foreach name [lsort -unique $scan_changed] {
+    set link [[[find_inst $name] findITerm SI] getNet]
+    set driver [lmap term [$link getITerms] { expr {[$term isOutputSignal] ? [[$term getInst] getName] : [continue]} }]
+    lappend scan_report [list $name $driver [$link getName]]
+}
+
 # The spare bit carries the flag of the bank being read out
 set selected [add_gate spare_select AO22x1_ASAP7_75t_R [list A1 $read_bank_low A2 [lindex $flags 0] B1 $read_bank B2 [lindex $flags 1]] $near]
 redrive $near [add_gate spare AND2x2_ASAP7_75t_R [list A $reading B $selected] $near]
@@ -182,6 +249,10 @@ foreach name $added {
     puts $report "added $name"
 }
 foreach name $changed {
-    puts $report "changed $name"
+    puts $report "changed $name D"
+}
+foreach entry $scan_report {
+    lassign $entry name driver link
+    puts $report "changed $name SI from $driver on $link"
 }
 close $report
