@@ -130,9 +130,10 @@ $(LANE)/REPORT.txt: $(LANE)/synth.v $(LANE)/1_floorplan.odb $(LANE_TIMING:%=$(LA
 
 # Hand-off views of the final lane, Liberty and SPEF one session a corner
 LANE_CORNERS := ss tt ff
-lane-views: $(LANE)/views/gce_lane.lef $(LANE)/views/gce_lane.sdc $(LANE)/views/gce_lane.v \
+lane-views: $(LANE)/views/gce_lane.lef $(LANE)/views/gce_lane.sdc $(LANE)/views/gce_lane_shift.sdc $(LANE)/views/gce_lane.v \
         $(LANE_CORNERS:%=$(LANE)/views/gce_lane_%.lib) $(LANE_CORNERS:%=$(LANE)/views/gce_lane_%.spef)
-$(LANE)/views/gce_lane.lef $(LANE)/views/gce_lane.sdc &: $(LANE)/final.odb flow/lane/views.tcl $(LANE_SDC)
+$(LANE)/views/gce_lane.lef $(LANE)/views/gce_lane.sdc $(LANE)/views/gce_lane_shift.sdc &: $(LANE)/final.odb \
+        flow/lane/views.tcl $(LANE_SDC)
 	$(call pnr,flow/lane/views.tcl,$(LANE)/views_lef.log,VIEW=lef)
 $(LANE)/views/gce_lane_%.lib $(LANE)/views/gce_lane_%.spef: $(LANE)/final.odb flow/lane/views.tcl \
         flow/lane/open_corners.tcl $(LANE_SDC)
@@ -182,15 +183,20 @@ include scripts/checks/checks.mk
 ci:
 	python3 scripts/ci.py
 
-# Whole sign-off: every level to GDS, the late change on it, the sign-off command
-# on the lane and then the top, before and after the change, then our own checks
-signoff: lane-final top-final eco
-	signoff run signoff/gce_lane.toml -j 6
-	signoff run signoff/gce_top.toml -j 6
-	signoff run signoff/gce_lane_eco.toml -j 6
-	signoff run signoff/gce_top_eco.toml -j 6
+# Release: every level to GDS, the late change on it, the sign-off command on the
+# lane and then the top, before and after the change, then our own checks. The
+# release bars fail a run on any open item, and each run records its figures.
+SIGNOFF_CORES := 6
+SIGNOFF_RUN := signoff run --release --record -j $(SIGNOFF_CORES)
+# Each run is a target of its own, so that 'make -k signoff' gives every verdict.
+SIGNOFF_CONFIGS := gce_lane gce_top gce_lane_eco gce_top_eco
+.PHONY: $(SIGNOFF_CONFIGS:%=signoff-%)
+signoff: $(SIGNOFF_CONFIGS:%=signoff-%)
 	$(MAKE) check-all
+$(SIGNOFF_CONFIGS:%=signoff-%): signoff-%: lane-final top-final eco
+	$(SIGNOFF_RUN) signoff/$*.toml
 include flow/top/top.mk
 include flow/eco/eco.mk
+include flow/handoff.mk
 
 FORCE:

@@ -10,52 +10,85 @@ over as well, because flat timing of the block reads them. What is seen at
 the ports and registers is defined in *bannu-gce interface*, and these notes
 add what chip integration needs beyond it.
 
-Views
-=====
+Hand-off
+========
 
-``make lane-final`` builds the lane's views and ``make top-final`` the top's,
-each from a clean checkout.
+``make handoff`` gathers what chip integration takes into ``build/handoff/``,
+in one folder for each level before and after the late change. ``lane`` and
+``top`` hold the frozen design, and ``lane_eco`` and ``top_eco`` the design
+with the change. The target first builds every layout and view that is
+missing or out of date. ``make handoff-frozen`` and ``make handoff-eco``
+gather the two folders of one design only.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - lane
-     - top
+     - ``lane``, ``lane_eco``
+     - ``top``, ``top_eco``
+   * - layout database, DEF and the router's own database
+     - ``gce_lane.def``, ``gce_lane.odb``
+     - ``gce_top.def``, ``gce_top.odb``
    * - GDS
-     - ``build/lane/final.gds``
-     - ``build/top/final.gds``, with the lane's GDS merged in
+     - ``gce_lane.gds``
+     - ``gce_top.gds``, with the lane's GDS merged in
    * - LEF abstract
-     - ``build/lane/views/gce_lane.lef``
-     - ``build/top/views/gce_top.lef``
+     - ``gce_lane.lef``
+     - ``gce_top.lef``
    * - Liberty, SS, TT and FF
-     - ``build/lane/views/gce_lane_{ss,tt,ff}.lib``
-     - ``build/top/views/gce_top_{ss,tt,ff}.lib``
+     - ``gce_lane_ss.lib``, ``gce_lane_tt.lib``, ``gce_lane_ff.lib``
+     - ``gce_top_ss.lib``, ``gce_top_tt.lib``, ``gce_top_ff.lib``
    * - netlist
-     - ``build/lane/views/gce_lane.v``
-     - ``build/top/views/gce_top.v``
+     - ``gce_lane.v``
+     - ``gce_top.v``
    * - SPEF, SS, TT and FF
-     - ``build/lane/views/gce_lane_{ss,tt,ff}.spef``
-     - ``build/top/views/gce_top_{ss,tt,ff}.spef``
-   * - SDC, functional
-     - ``build/lane/views/gce_lane.sdc``
-     - ``build/top/views/gce_top.sdc``
-   * - SDC by mode (source)
-     - ``constraints/gce_lane_func.sdc``, ``gce_lane_shift.sdc``
-     - ``constraints/gce_top_func.sdc``, ``gce_top_shift.sdc``
+     - ``gce_lane_ss.spef``, ``gce_lane_tt.spef``, ``gce_lane_ff.spef``
+     - ``gce_top_ss.spef``, ``gce_top_tt.spef``, ``gce_top_ff.spef``
+   * - SDC, functional and shift mode
+     - ``gce_lane_func.sdc``, ``gce_lane_shift.sdc``
+     - ``gce_top_func.sdc``, ``gce_top_shift.sdc``
+   * - signal pins in order
+     - ``gce_lane_pins.csv``
+     - ``gce_top_pins.csv``
+   * - flat timing reports, both modes at SS and FF
+     -
+     - ``timing/func_ss.*.rpt``, ``timing/func_ff.*.rpt``,
+       ``timing/shift_ss.*.rpt``, ``timing/shift_ff.*.rpt``
+   * - file list
+     - ``MANIFEST.txt``
+     - ``MANIFEST.txt``
 
 Each Liberty view is a timing model of the routed block at one corner, made
 with its extracted parasitics and without an input driving cell. The SRAM
 macros inside the lane have one typical Liberty view only (see *Estimates*).
-The views of both levels exist, the top's from its routed layout of 46fe63f
-(*Top: sign-off*).
+Each SDC holds one mode's constraints as written from the routed block, with
+propagated clocks and every port delay referred to the clock pin nearest the
+mean clock arrival (see *Port budgets*).
 
-After the late change (``make eco``) the same views stand under
-``build/eco/lane/`` and ``build/eco/top/``: the changed lane's database,
-GDS, netlist, Liberty and SPEF, and the top's GDS with the changed lane
-merged in and its Liberty and SPEF timed with the changed lane's views. The
-lane's LEF, pins and pin order, the top's database and every SDC are those
-of the frozen design.
+The pin lists are read from the final DEF. They have one row for each signal
+pin with its edge, its place in the order along that edge, its direction and
+layer, and the centre and size of its shape in um from the die's lower left
+corner. The order runs west to east along the south edge and north to south
+along the west edge. The supply pins are the straps described in *Power* and
+are not listed. A line of the DEF's pin section that is not recognized stops
+the hand-off.
+
+The timing reports are those of flat timing across both levels, the top with
+its eight lanes and their parasitics. ``make check-flat-timing`` writes them
+for the frozen design and ``make check-flat-timing-eco`` for the changed one,
+and these must run before the hand-off, which only collects their reports.
+The hand-off stops when a mode or corner has no report, or when the reports
+are older than the netlists that they timed.
+
+Every ``MANIFEST.txt`` lists the files of its folder with their size in bytes
+and SHA-256, and ``build/handoff/MANIFEST.txt`` lists every file of the four
+folders, their manifests included. A missing input always stops the hand-off.
+
+The late change leaves the top's layout as it was. ``top_eco`` therefore takes
+its LEF, netlist and both SDCs from the frozen top, and its GDS, Liberty and
+SPEF from the top with the changed lane merged in and timed with the changed
+lane's views. The changed lane's LEF and pin list equal the frozen lane's,
+because the change kept the outline, the pins and the macro placement.
 
 Pins
 ====
@@ -72,16 +105,16 @@ Top
      - order
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
        ``s_axis_tvalid``, ``s_axis_tready``
-     - south, west half, ending 4 um west of ``clk``
+     - south, west half, ending about 5 um west of ``clk``
      - M7
      - west to east in this order, each bus from bit 0
    * - ``clk``
-     - south, at the centre (x = 291.546 um)
+     - south, at the centre (x = 291.600 um)
      - M7
      -
    * - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tuser``, ``m_axis_tkeep``, ``m_axis_tdata``
-     - south, east half, starting 4 um east of ``clk``
+     - south, east half, starting about 4 um east of ``clk``
      - M7
      - west to east in this order, each bus from bit 0
    * - ``clk_ctl``, ``s_axil_aresetn``, the AXI4-Lite ports, ``rst_n``,
@@ -93,7 +126,8 @@ Top
 The stream pins stand 0.384 um apart on M7 tracks, and a pin that would fall
 under one of the top's M7 power straps moves to the next free track. The
 handshakes therefore sit next to ``clk`` and the data buses run outwards from
-it. Every pin is 0.4 um long and sits on the die edge.
+it. Every pin is 0.4 um long and sits on the die edge. The pin list of the
+hand-off gives the position of each one.
 
 Lane
 ----
@@ -116,35 +150,104 @@ must derive ``clk_ctl`` from ``clk`` by dividing by two with their rising
 edges aligned at the block's pins, because every crossing between the two is a
 plain timed path with no synchronizer. There are no asynchronous clocks.
 
+Port budgets
+============
+
 The port delays of *bannu-gce interface* (Timing at the ports) count from the
 mean clock arrival at the block's port registers, not from the clock pin. The
 NIC must therefore balance its own registers against the block's clock
 latency at those registers. In the top's routed layout of commit 46fe63f the
 registers and the lanes are balanced to 498 ps at SS, and the ``clk_ctl``
 registers are padded to within 7 ps of it (run record of the top's first
-route). Inside the block
-the lanes' port budgets count in the same way. The lane takes 40% of the
-period (377.2 ps) on its side of the pin and the top 60% (565.8 ps), and the
-lane's sign-off run measures a mean arrival of 193 ps at SS at the lane's
-own registers.
+route). Inside the block the lanes' port budgets count in the same way. The
+lane takes 40% of the period (377.2 ps) on its side of the pin and the top 60%
+(565.8 ps), and the lane's sign-off run measures a mean arrival of 193 ps at
+SS at the lane's own registers.
 
-These ports are timed by the following rules, which the contract also lists.
+The table gives the largest input or output delay of every port group. In
+functional mode ``clk`` has a period of 943 ps and ``clk_ctl`` 1,886 ps, and in
+shift mode both run at 5,000 ps. Every minimum delay is 0. ``scan_en`` is held
+at 0 in functional mode and at 1 in shift mode, so it has no delay, and
+neither do the clocks.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - mode
-     - timing
-   * - ``scan_in``, ``scan_out``
-     - ``func``
-     - 377 ps each way, from the mean ``clk`` arrival
-   * - every port
-     - ``shift``
-     - 2,000 ps each way of the 5 ns shift period
-   * - ``rst_n``
-     - ``func``
-     - at most 943 ps from the pin to the synchronizer, no hold check
+   * - level
+     - ports
+     - direction
+     - clock
+     - functional
+     - shift
+   * - lane
+     - every input except ``clk`` and ``scan_en``
+     - in
+     - ``clk``
+     - 565.8 ps
+     - 3,000 ps
+   * - lane
+     - every output
+     - out
+     - ``clk``
+     - 565.8 ps
+     - 3,000 ps
+   * - top
+     - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``
+     - in
+     - ``clk``
+     - 380 ps
+     - 2,000 ps
+   * - top
+     - ``s_axis_tready``
+     - out
+     - ``clk``
+     - 380 ps
+     - 2,000 ps
+   * - top
+     - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``,
+       ``m_axis_tlast``, ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - 425 ps
+     - 2,000 ps
+   * - top
+     - ``m_axis_tready``
+     - in
+     - ``clk``
+     - 425 ps
+     - 2,000 ps
+   * - top
+     - the AXI4-Lite inputs and ``s_axil_aresetn``
+     - in
+     - ``clk_ctl``
+     - 850 ps
+     - 2,000 ps
+   * - top
+     - the AXI4-Lite outputs
+     - out
+     - ``clk_ctl``
+     - 850 ps
+     - 2,000 ps
+   * - top
+     - ``scan_in``
+     - in
+     - ``clk``
+     - 377 ps
+     - 2,000 ps
+   * - top
+     - ``scan_out``
+     - out
+     - ``clk``
+     - 377 ps
+     - 2,000 ps
+   * - top
+     - ``rst_n``
+     - in
+     - ``clk``
+     - at most 943 ps from the pin to the synchronizer, whatever the clock
+       latency, with no hold check
+     - as in functional mode
 
 Power
 =====

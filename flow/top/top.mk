@@ -61,9 +61,10 @@ $(TOP)/final.gds: $(TOP)/final.def flow/top/stream_gds.py $(LANE)/final.gds $(LA
 
 # Hand-off views, Liberty and SPEF one session a corner
 TOP_CORNERS := ss tt ff
-top-views: $(TOP)/views/gce_top.lef $(TOP)/views/gce_top.sdc $(TOP)/views/gce_top.v \
+top-views: $(TOP)/views/gce_top.lef $(TOP)/views/gce_top.sdc $(TOP)/views/gce_top_shift.sdc $(TOP)/views/gce_top.v \
         $(TOP_CORNERS:%=$(TOP)/views/gce_top_%.lib) $(TOP_CORNERS:%=$(TOP)/views/gce_top_%.spef)
-$(TOP)/views/gce_top.lef $(TOP)/views/gce_top.sdc &: $(TOP)/final.odb flow/top/views.tcl $(TOP_SDC)
+$(TOP)/views/gce_top.lef $(TOP)/views/gce_top.sdc $(TOP)/views/gce_top_shift.sdc &: $(TOP)/final.odb flow/top/views.tcl \
+        $(TOP_SDC)
 	$(call pnr,flow/top/views.tcl,$(TOP)/views_lef.log,$(TOP_ENV) VIEW=lef)
 $(TOP)/views/gce_top_%.lib $(TOP)/views/gce_top_%.spef: $(TOP)/final.odb flow/top/views.tcl flow/top/open_corners.tcl \
         $(TOP_SDC) $(LANE_VIEWS)/gce_lane_%.lib

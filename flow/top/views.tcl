@@ -1,4 +1,4 @@
-# Hand-off views of the final top: LEF abstract and SDC, or Liberty and SPEF at one corner
+# Hand-off views of the final top: LEF abstract and the SDC of each mode, or Liberty and SPEF at one corner
 
 source flow/top/settings.tcl
 set view $::env(VIEW)
@@ -15,6 +15,13 @@ if {$view eq "lef"} {
     read_sdc $func_sdc
     set_propagated_clock [all_clocks]
     write_sdc -map_hpins $view_dir/$design.sdc
+
+    # The first mode named replaces the default one and starts empty, so the shift
+    # constraints are measured on the same clock tree without any functional ones left
+    set_mode shift
+    read_sdc $shift_sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -map_hpins $view_dir/${design}_shift.sdc
 } else {
     # One corner a session, because with several loaded every view gets the slow clock-to-output
     set corner $::env(CORNER)
