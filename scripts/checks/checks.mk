@@ -1,12 +1,5 @@
 # Checks of our own beside sign-off
 
-.PHONY: check-all check-all-bad \
-        check-reset-x check-scan-shift check-slvt-share check-lane-channels check-lane-utilization \
-        check-histogram-loop check-flat-timing check-flat-timing-lane check-flat-timing-eco \
-        check-reset-x-eco check-scan-shift-eco \
-        check-reset-x-bad check-scan-shift-bad check-slvt-share-bad check-lane-channels-bad \
-        check-lane-utilization-bad check-histogram-loop-bad check-flat-timing-bad
-
 include tools/sim.mk
 
 CHECKS := build/checks
@@ -61,8 +54,14 @@ CHECK_scan-shift-eco := python3 $(CHECK_SCRIPTS)/scan_shift.py --name scan-shift
     --netlist-option='$(SIM_NETLIST_OPTIONS) $(SIM_SHIFT_OPTIONS)' --level lane --level top \
     --lane-netlist build/eco/lane/final.v --top-netlist build/eco/top/final.v --out $(CHECKS)/scan_shift_eco
 
+CHECK_slvt-share-eco := python3 $(CHECK_SCRIPTS)/slvt_share.py --name slvt-share-eco \
+    --level lane=build/eco/lane/final.v --level top=build/eco/top/final.v
+
+CHECK_histogram-loop-eco := python3 $(CHECK_SCRIPTS)/histogram_loop.py --name histogram-loop-eco $(CHECK_SIM) \
+    --design designs/gce_top_eco.json --bound 40 --out $(CHECKS)/histogram_loop_eco
+
 CHECK_NAMES := reset-x scan-shift slvt-share lane-channels lane-utilization histogram-loop flat-timing \
-    flat-timing-eco reset-x-eco scan-shift-eco
+    flat-timing-eco reset-x-eco scan-shift-eco slvt-share-eco histogram-loop-eco
 
 # The same commands on bad inputs
 BAD_reset-x := python3 $(CHECK_SCRIPTS)/reset_x.py $(CHECK_SIM) \
@@ -92,6 +91,19 @@ BAD_flat-timing := python3 $(CHECK_SCRIPTS)/flat_timing.py --name flat-timing-ba
     --lane-spef 'build/lane/views/gce_lane_{corner}.spef' --mode func=$(CHECK_CASES)/flat_timing_bad.sdc \
     --out $(CHECKS)/bad/flat
 
+# Two more bad inputs of the same checks: a plain flop on no chain, and input ports left without a delay
+BAD_scan-shift-unchained := python3 $(CHECK_CASES)/scan_shift_unchained.py \
+        --netlist $(firstword $(wildcard $(LANE_NETLISTS)) $(firstword $(LANE_NETLISTS))) \
+        --out $(CHECKS)/bad/scan_shift_unchained/gce_lane_unchained.v && \
+    python3 $(CHECK_SCRIPTS)/scan_shift.py --name scan-shift-unchained $(CHECK_SIM) \
+    --netlist-option='$(SIM_NETLIST_OPTIONS) $(SIM_SHIFT_OPTIONS)' --level lane \
+    --lane-netlist $(CHECKS)/bad/scan_shift_unchained/gce_lane_unchained.v --out $(CHECKS)/bad/scan_shift_unchained
+
+BAD_flat-timing-untimed := python3 $(CHECK_SCRIPTS)/flat_timing.py --name flat-timing-untimed \
+    --timer '$(CHECK_TIMER)' --jobs $(CHECK_JOBS) --top gce_lane --lane-netlist build/lane/final.v \
+    --lane-spef 'build/lane/views/gce_lane_{corner}.spef' --mode func=$(CHECK_CASES)/flat_timing_untimed.sdc \
+    --out $(CHECKS)/bad/flat_untimed
+
 # Flat timing of the lane alone with its own constraints, a trial of the flat
 # timing script while the routed top does not exist
 CHECK_flat-timing-lane := python3 $(CHECK_SCRIPTS)/flat_timing.py --name flat-timing-lane \
@@ -118,8 +130,14 @@ endef
 BAD_flat-timing-eco := $(BAD_flat-timing)
 BAD_reset-x-eco := $(BAD_reset-x)
 BAD_scan-shift-eco := $(BAD_scan-shift)
+BAD_slvt-share-eco := $(BAD_slvt-share)
+BAD_histogram-loop-eco := $(BAD_histogram-loop)
 
-$(CHECK_NAMES:%=check-%-bad): check-%-bad:
+BAD_NAMES := $(CHECK_NAMES) scan-shift-unchained flat-timing-untimed
+
+.PHONY: check-all check-all-bad check-flat-timing-lane $(CHECK_NAMES:%=check-%) $(BAD_NAMES:%=check-%-bad)
+
+$(BAD_NAMES:%=check-%-bad): check-%-bad:
 	@mkdir -p $(CHECKS)/bad
 	@$(call bad_run,$*)
 
@@ -136,6 +154,6 @@ check-all-bad:
 	@mkdir -p $(CHECKS)/bad
 	@rm -f $(CHECKS)/bad/figures.txt
 	@failed=0; \
-	$(foreach check,$(CHECK_NAMES),echo "== $(check) on its bad input"; $(call bad_run,$(check)) || failed=$$((failed + 1));) \
-	echo "bad inputs: $$(( $(words $(CHECK_NAMES)) - failed )) failed as they must, $$failed did not"; \
+	$(foreach check,$(BAD_NAMES),echo "== $(check) on its bad input"; $(call bad_run,$(check)) || failed=$$((failed + 1));) \
+	echo "bad inputs: $$(( $(words $(BAD_NAMES)) - failed )) failed as they must, $$failed did not"; \
 	test $$failed -eq 0

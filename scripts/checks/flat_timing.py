@@ -21,6 +21,20 @@ FAMILIES = (("SEQ", "220123", ".lib"), ("AO", "211120", ".lib.gz"), ("INVBUF", "
 SRAM_LIBERTY = ("fakeram_256x64.lib", "fakeregfile_128x64.lib")
 SLACK = re.compile(r"^flat timing: (setup|hold) worst slack (\S+) ps$")
 UNANNOTATED = re.compile(r"^flat timing: (\d+) loaded nets without parasitics$")
+ENDPOINTS = re.compile(r"^flat timing: (setup|hold) endpoints (\d+) timed (\d+) without a path$")
+# Headings of the timer's check_setup report, each followed by its pins indented
+SETUP_HEADING = re.compile(r"^Warning: There (?:is|are) (\d+) (.+)\.$")
+SETUP_ITEMS = {
+    "input ports? missing set_input_delay": "input ports without a delay",
+    "output ports? missing set_output_delay": "output ports without a delay",
+    "unclocked register/latch pins?": "unclocked register pins",
+    "register/latch pins? with multiple clocks": "register pins with several clocks",
+    "unconstrained endpoints?": "unconstrained endpoints",
+    "combinational loops? in the design": "combinational loops",
+    "generated clocks? not connected to a clock source": "generated clocks without a source",
+}
+# Names shown of each kind of untimed pin
+SHOWN = 4
 BLACK_BOX = re.compile(r"module (\S+) not found\. Creating black box")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
@@ -55,12 +69,44 @@ def inputs(arguments, corner):
     return netlists, spef, missing
 
 
+def report_text(path):
+    """A report that the timer writes, empty when it has nothing to say."""
+    if not path.is_file():
+        raise CheckError(f"the timer wrote no {path}")
+    return path.read_text()
+
+
+def setup_report(out):
+    """{kind: names} of the pins that check_setup reports, less those that the script released."""
+    released = set(report_text(out.with_suffix(".released.rpt")).split())
+    found = {}
+    names = None
+    for line in report_text(out.with_suffix(".check_setup.rpt")).splitlines():
+        heading = SETUP_HEADING.match(line)
+        if heading:
+            kind = next((kind for pattern, kind in SETUP_ITEMS.items() if re.fullmatch(pattern, heading.group(2))), None)
+            if kind is None:
+                raise CheckError(f"{out}.check_setup.rpt: unknown heading '{line}'")
+            names = found.setdefault(kind, [])
+        elif line.startswith("  ") and names is not None:
+            names.append(line.strip())
+        elif line.strip():
+            raise CheckError(f"{out}.check_setup.rpt: cannot read '{line}'")
+    untimed = {}
+    for kind, names in found.items():
+        kept = [name for name in names if name not in released]
+        if kept:
+            untimed[kind] = kept
+    return untimed
+
+
 def session(arguments, mode, sdc, corner, checks):
-    """Runs the timer for one mode and corner and returns {check: slack} and the unannotated count."""
+    """Runs the timer for one mode and corner and returns what it measured, or the reason it could not."""
     netlists, spef, _ = inputs(arguments, corner)
     out = Path(arguments.out) / f"{mode}_{corner}"
     environment = dict(os.environ,
                        FLAT_OUT=str(out), FLAT_TOP=arguments.top, FLAT_SDC=sdc, FLAT_CHECKS=" ".join(checks),
+                       FLAT_SCAN_ENABLE=arguments.scan_enable,
                        FLAT_LIBERTY=" ".join(liberty(arguments.flow_home, corner)),
                        FLAT_NETLISTS=" ".join(netlists),
                        FLAT_SPEF=" ".join(f"{instance} {path}" for instance, path in spef))
@@ -78,13 +124,19 @@ def session(arguments, mode, sdc, corner, checks):
              if match and not match.group(1).startswith(PHYSICAL)]
     slacks = {match.group(1): float(match.group(2)) for match in map(SLACK.match, lines) if match}
     unannotated = [int(match.group(1)) for match in map(UNANNOTATED.match, lines) if match]
+    endpoints = {match.group(1): (int(match.group(2)), int(match.group(3)))
+                 for match in map(ENDPOINTS.match, lines) if match}
     if result.returncode or errors:
         return f"{mode} {corner}: the timer failed (exit {result.returncode}): {errors[0] if errors else log}"
     if boxes:
         return f"{mode} {corner}: {boxes[0]} has no netlist and was timed as a black box"
-    if set(slacks) != set(checks) or len(unannotated) != 1:
-        return f"{mode} {corner}: no slack or annotation line in {log}"
-    return slacks, unannotated[0]
+    if set(slacks) != set(checks) or set(endpoints) != set(checks) or len(unannotated) != 1:
+        return f"{mode} {corner}: no slack, endpoint or annotation line in {log}"
+    try:
+        untimed = setup_report(out)
+    except CheckError as error:
+        return f"{mode} {corner}: {error}"
+    return {"slacks": slacks, "unannotated": unannotated[0], "endpoints": endpoints, "untimed": untimed}
 
 
 def main(arguments):
@@ -106,22 +158,37 @@ def main(arguments):
         raise CheckError(failures[0])
 
     rows = []
+    counts = []
     worst = None
     unannotated_total = 0
-    for (mode, _, corner, _), (slacks, unannotated) in zip(jobs, results):
-        unannotated_total += unannotated
-        for check, slack in slacks.items():
+    untimed_most = 0
+    for (mode, _, corner, _), result in zip(jobs, results):
+        unannotated_total += result["unannotated"]
+        timed = {check: str(result["endpoints"][check][0]) if check in result["endpoints"] else "-"
+                 for check in ("setup", "hold")}
+        counts.append(f"{mode} {corner} {timed['setup']}/{timed['hold']}")
+        for kind, names in result["untimed"].items():
+            shown = " ".join(names[:SHOWN]) + (" ..." if len(names) > SHOWN else "")
+            print(f"{NAME}: {mode} {corner}: {len(names)} {kind}: {shown}")
+        untimed_most = max(untimed_most, sum(len(names) for names in result["untimed"].values()))
+        for check, slack in result["slacks"].items():
             if abs(slack) >= 1e20:
                 raise CheckError(f"{mode} {corner} {check}: no constrained path")
-            rows.append(f"{mode:6s} {corner:3s} {check:6s} {slack:9.1f} ps  {unannotated} unannotated")
+            timed, pathless = result["endpoints"][check]
+            rows.append(f"{mode:6s} {corner:6s} {check:6s} {slack:8.1f} ps {timed:9d} {pathless:9d} "
+                        f"{result['unannotated']:11d}")
             worst = slack if worst is None else min(worst, slack)
     summary = Path(arguments.out) / "summary.txt"
-    summary.write_text("mode   corner check  worst slack\n" + "\n".join(rows) + "\n")
+    heading = "mode   corner check  worst slack     timed   no path unannotated"
+    summary.write_text(heading + "\n" + "\n".join(rows) + "\n")
+    print(f"{NAME}: {heading}")
     for row in rows:
         print(f"{NAME}: {row}")
     if unannotated_total:
         print(f"{NAME}: {unannotated_total} loaded nets have no parasitics, see {arguments.out}/*.annotation.rpt")
-    return verdict(arguments.name, worst >= 0 and unannotated_total == 0, worst, "ps")
+    passed = worst >= 0 and unannotated_total == 0 and untimed_most == 0
+    unit = "ps" + (f", {untimed_most} pins untimed" if untimed_most else "")
+    return verdict(NAME, passed, worst, f"{unit}, timed endpoints setup/hold {' '.join(counts)}")
 
 
 if __name__ == "__main__":
@@ -136,9 +203,11 @@ if __name__ == "__main__":
     parser.add_argument("--lane-spef", default="build/lane/views/gce_lane_{corner}.spef")
     parser.add_argument("--lanes", nargs="*", default=[f"u_lane{index}" for index in range(8)])
     parser.add_argument("--mode", action="append", required=True, metavar="NAME=SDC")
+    parser.add_argument("--scan-enable", default="scan_en", help="port that the shift SDC holds at 1")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--out", default="build/checks/flat")
     arguments = parser.parse_args()
-    run(arguments.name, "ps", lambda: main(arguments))
+    NAME = arguments.name
+    run(NAME, "ps", lambda: main(arguments))

@@ -45,5 +45,7 @@ if __name__ == "__main__":
     parser.add_argument("--bound", type=int, default=40, help="cycles, from the requirements' targets")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--out", default="build/checks/histogram_loop")
+    parser.add_argument("--name", default=NAME, help="name of the verdict line")
     arguments = parser.parse_args()
+    NAME = arguments.name
     run(NAME, "cycles", lambda: main(arguments))

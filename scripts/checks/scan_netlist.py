@@ -1,11 +1,16 @@
 """Scan chains of a flat gate-level netlist, traced from scan_in to scan_out."""
 import re
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 from check_common import CheckError, need_file
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,:;=#]")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(SL|L|R)$")
+# Every flip-flop and latch of the kit. The clock gates hold a latch too, but
+# they gate clocks and carry no state of the design, so they are counted apart.
+SEQUENTIAL = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(SL|L|R)$")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(SL|L|R)$")
+FLOP_OUTPUTS = ("Q", "QN")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(SL|L|R)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(SL|L|R)$")
 
@@ -78,6 +83,13 @@ def _bits(module, tokens):
     return [name]
 
 
+def _indices(width):
+    if width is None:
+        return [None]
+    high, low = width
+    return range(min(high, low), max(high, low) + 1)
+
+
 def read_netlist(path):
     """Modules of a structural netlist with their ports, instances and assigns."""
     modules = {}
@@ -146,7 +158,17 @@ class ChainGraph:
         self.flop_output = {}
         self.block_output = {}
         self.block_master = {}
+        self.flops = {}
+        self.gates = 0
+        self.reached = set()
+        uses = Counter()
         for master, name, pins in module.instances:
+            for connection in pins.values():
+                uses.update(bit for bit in _bits(module, connection) if bit)
+            if SEQUENTIAL.match(master):
+                self.flops[name] = master
+            elif CLOCK_GATE.match(master):
+                self.gates += 1
             if SCAN_FLOP.match(master):
                 for pin in ("SI", "QN"):
                     if pin not in pins:
@@ -173,6 +195,17 @@ class ChainGraph:
                     self.block_output[(name, number)] = scan_out[len(chains) - 1 - number]
         for left, right in module.assigns:
             self.loads[right].append(("buffer", left, 0))
+            uses.update(bit for bit in (left, right) if bit)
+        uses.update(f"{port}[{index}]" if port in module.widths else port
+                    for port in module.ports for index in _indices(module.widths.get(port)))
+
+        # A flop whose outputs reach no other pin, port or assign drives nothing
+        self.idle = set()
+        for master, name, pins in module.instances:
+            if name in self.flops:
+                outputs = [bit for pin in FLOP_OUTPUTS for bit in _bits(module, pins.get(pin, []))]
+                if all(bit is None or uses[bit] <= 1 for bit in outputs):
+                    self.idle.add(name)
 
     def _reach(self, net):
         """Chain elements behind buffers, inverters and assigns, with the inversions on the way."""
@@ -194,12 +227,16 @@ class ChainGraph:
         return found
 
     def trace(self, number):
-        """Length, inversion and flops of chain number, from scan_in[number] to scan_out[number]."""
+        """Length, inversion and flops of chain number, from scan_in[number] to scan_out[number].
+
+        The elements passed are kept in reached, also when the chain breaks.
+        """
         net = f"scan_in[{number}]"
         length = 0
         inversions = 0
         visited = set()
         path = []
+        self.reached = set()
         while True:
             found = self._reach(net)
             if len(found) != 1:
@@ -214,6 +251,7 @@ class ChainGraph:
             if target in visited:
                 raise CheckError(f"chain {number} of {self.module.name} loops at {target}")
             visited.add(target)
+            self.reached.add(target)
             path.append(target[0])
             if kind == "flop":
                 length += 1
@@ -229,23 +267,62 @@ class ChainGraph:
                 net = self.block_output[target]
 
 
+class Level:
+    """Chains and flops of one level, with the flops of its blocks under their instance names."""
+
+    def __init__(self, path, top, count, blocks=None):
+        modules = read_netlist(path)
+        if top not in modules:
+            raise CheckError(f"{path} has no module {top}")
+        blocks = blocks or {}
+        graph = ChainGraph(modules[top], {master: level.chains for master, level in blocks.items()})
+        width = modules[top].widths.get("scan_in")
+        if width is None or abs(width[0] - width[1]) + 1 != count:
+            raise CheckError(f"{top} in {path} does not have {count} scan inputs")
+
+        self.chains = []
+        self.orders = []
+        self.chain_flops = []
+        for number in range(count):
+            try:
+                length, inverts, order = graph.trace(number)
+                self.chains.append((length, inverts))
+                self.orders.append(order)
+            except CheckError as error:
+                self.chains.append(str(error))
+                self.orders.append(None)
+            self.chain_flops.append(self._expand(graph.reached, graph, blocks))
+
+        self.flops = dict(graph.flops)
+        self.idle = set(graph.idle)
+        self.gates = graph.gates
+        for instance, master in graph.block_master.items():
+            block = blocks[master]
+            self.flops.update((f"{instance}/{name}", cell) for name, cell in block.flops.items())
+            self.idle.update(f"{instance}/{name}" for name in block.idle)
+            self.gates += block.gates
+        self.chained = set().union(*self.chain_flops)
+
+    @staticmethod
+    def _expand(reached, graph, blocks):
+        """Flops behind the chain elements reached, a block's by the chain passed through it."""
+        flops = set()
+        for name, number in reached:
+            if name in graph.block_master:
+                block = blocks[graph.block_master[name]]
+                flops.update(f"{name}/{flop}" for flop in block.chain_flops[number])
+            else:
+                flops.add(name)
+        return flops
+
+
 def chains(path, top, count, blocks=None, flops=False):
     """(length, inverts) of each chain of module top, or the reason it cannot be traced.
 
-    With flops, each traced chain also gives its flops and blocks in shift order.
+    Blocks maps the master of each instantiated block to its Level. With flops,
+    each traced chain also gives its flops and blocks in shift order.
     """
-    modules = read_netlist(path)
-    if top not in modules:
-        raise CheckError(f"{path} has no module {top}")
-    graph = ChainGraph(modules[top], blocks or {})
-    width = modules[top].widths.get("scan_in")
-    if width is None or abs(width[0] - width[1]) + 1 != count:
-        raise CheckError(f"{top} in {path} does not have {count} scan inputs")
-    found = []
-    for number in range(count):
-        try:
-            length, inverts, order = graph.trace(number)
-            found.append((length, inverts, order) if flops else (length, inverts))
-        except CheckError as error:
-            found.append(str(error))
-    return found
+    level = Level(path, top, count, blocks)
+    if not flops:
+        return level.chains
+    return [chain if isinstance(chain, str) else (*chain, order) for chain, order in zip(level.chains, level.orders)]

@@ -8,13 +8,21 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 from check_common import CheckError, run, verdict  # noqa: E402
-from scan_netlist import chains  # noqa: E402
+from scan_netlist import Level  # noqa: E402
 from simulation import cell_models, simulate  # noqa: E402
 
 NAME = "scan-shift"
 STEP = re.compile(r"^scan (\d+) ([01xzXZ]+) ([01xzXZ]+)$")
 # Bits compared beyond the longest chain, so that a wrong length cannot match by chance
 OVERLAP = 128
+# Flops kept off the chains on purpose, by instance name, with the reason. A
+# listed flop must drive nothing, so a spare that a change takes into use has
+# to be stitched like any other flop.
+OFF_CHAIN = (
+    (re.compile(r"(^|/)spare_\d+_\d+_\d+$"), "spare flops of the spare cell clusters"),
+)
+# Names printed of the flops on no chain
+SHOWN = 8
 
 
 def first_existing(paths, what):
@@ -35,6 +43,26 @@ def measured_delay(applied, seen):
         if tail == flipped[:cycles - delay]:
             return delay, True
     return None
+
+
+def census(level, found):
+    """Prints the flops of a level and returns how many are on no chain."""
+    listed = {}
+    for name in set(found.flops) - found.chained:
+        reason = next((reason for pattern, reason in OFF_CHAIN if pattern.search(name)), None)
+        if reason and name in found.idle:
+            listed.setdefault(reason, []).append(name)
+    kept = {name for names in listed.values() for name in names}
+    unlisted = sorted(set(found.flops) - found.chained - kept)
+    print(f"{NAME}: {level}: {len(found.flops)} flops in the netlist, {len(found.chained)} on chains, "
+          f"{len(kept)} off the chains by the list, "
+          f"{len(unlisted)} on no chain ({found.gates} clock gates not counted)")
+    for reason, names in sorted(listed.items()):
+        print(f"{NAME}: {level}: off the chains by the list: {len(names)} {reason}")
+    if unlisted:
+        shown = " ".join(unlisted[:SHOWN]) + (" ..." if len(unlisted) > SHOWN else "")
+        print(f"{NAME}: {level}: on no chain: {shown}")
+    return len(unlisted)
 
 
 def shift(arguments, level, top, harness, netlists, expected, out_dir):
@@ -84,35 +112,38 @@ def shift(arguments, level, top, harness, netlists, expected, out_dir):
 def main(arguments):
     passed = True
     lane_netlist = None
-    lane_chains = None
+    lane = None
     try:
         lane_netlist = first_existing(arguments.lane_netlist, "lane netlist")
-        lane_chains = chains(lane_netlist, "gce_lane", arguments.lane_chains)
+        lane = Level(lane_netlist, "gce_lane", arguments.lane_chains)
     except CheckError as error:
         print(f"{NAME}: lane: cannot run: {error}", file=sys.stderr)
 
     for level in arguments.level:
         try:
-            if lane_chains is None:
+            if lane is None:
                 raise CheckError("the lane's chains could not be traced")
             if level == "lane":
                 print(f"{NAME}: lane netlist {lane_netlist}")
+                unchained = census("lane", lane)
                 passing = shift(arguments, "lane", "scan_shift_lane_tb", arguments.lane_harness,
-                                [lane_netlist], lane_chains, Path(arguments.out) / "lane")
-                total = len(lane_chains)
+                                [lane_netlist], lane.chains, Path(arguments.out) / "lane")
+                total = len(lane.chains)
             else:
                 top_netlist = first_existing(arguments.top_netlist, "top netlist")
-                top_chains = chains(top_netlist, "gce_top", arguments.top_chains, {"gce_lane": lane_chains})
+                top = Level(top_netlist, "gce_top", arguments.top_chains, {"gce_lane": lane})
                 print(f"{NAME}: top netlist {top_netlist} with lanes from {lane_netlist}")
+                unchained = census("top", top)
                 passing = shift(arguments, "top", "scan_shift_top_tb", arguments.top_harness,
-                                [lane_netlist, top_netlist], top_chains, Path(arguments.out) / "top")
-                total = len(top_chains)
+                                [lane_netlist, top_netlist], top.chains, Path(arguments.out) / "top")
+                total = len(top.chains)
         except CheckError as error:
             print(f"{NAME}: {level}: cannot run: {error}", file=sys.stderr)
             passed &= verdict(f"{NAME}-{level}", False, "-", "chains")
             continue
         print(f"{NAME}: {level}: {passing} of {total} chains shift as traced")
-        passed &= verdict(f"{NAME}-{level}", passing == total, passing, "chains")
+        passed &= verdict(f"{NAME}-{level}", passing == total and unchained == 0, passing,
+                          f"chains, {unchained} {'flop' if unchained == 1 else 'flops'} on no chain")
     return passed
 
 

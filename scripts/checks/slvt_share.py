@@ -55,5 +55,7 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", action="append", required=True, metavar="NAME=NETLIST")
     parser.add_argument("--limit", type=float, default=25.0, help="percent of cells")
+    parser.add_argument("--name", default=NAME, help="name of the verdict lines, before the level")
     arguments = parser.parse_args()
+    NAME = arguments.name
     run(NAME, "%", lambda: main(arguments))
