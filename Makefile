@@ -10,6 +10,7 @@ export FLOW_HOME
 OPENROAD ?= openroad
 
 include tools/tools.mk
+include tools/proofs.mk
 
 all: lane
 
@@ -185,9 +186,10 @@ ci:
 
 # Release: every level to GDS, the late change on it, the sign-off command on the
 # lane and then the top, before and after the change, then our own checks. The
-# release bars fail a run on any open item, and each run records its figures.
+# release bars fail a run on any open item, and on figures more than 2% away from
+# runs/signoff.csv, which whole runs with --record write beforehand.
 SIGNOFF_CORES := 6
-SIGNOFF_RUN := signoff run --release --record -j $(SIGNOFF_CORES)
+SIGNOFF_RUN := signoff run --release -j $(SIGNOFF_CORES)
 # Each run is a target of its own, so that 'make -k signoff' gives every verdict.
 SIGNOFF_CONFIGS := gce_lane gce_top gce_lane_eco gce_top_eco
 .PHONY: $(SIGNOFF_CONFIGS:%=signoff-%)
