@@ -13,18 +13,18 @@ gce_lane,synth_cells,11297
 gce_lane,timed_endpoints,11698
 gce_lane,wire_length_um,90524.5
 gce_lane_eco,bench_ingress_elements_per_cycle,16
-gce_lane_eco,cell_area_um2,2164.97
+gce_lane_eco,cell_area_um2,2164.9
 gce_lane_eco,core_area_um2,9039.16
 gce_lane_eco,die_area_um2,9185.55
 gce_lane_eco,excepted_endpoints,0
 gce_lane_eco,exceptions,2
-gce_lane_eco,hold_slack_ns,0.011054
+gce_lane_eco,hold_slack_ns,0.010385
 gce_lane_eco,period_ns,0.943
-gce_lane_eco,power_mw,40.5992
-gce_lane_eco,setup_slack_ns,0.061608
+gce_lane_eco,power_mw,40.6
+gce_lane_eco,setup_slack_ns,0.061661
 gce_lane_eco,synth_cells,11439
-gce_lane_eco,timed_endpoints,11704
-gce_lane_eco,wire_length_um,93248.6
+gce_lane_eco,timed_endpoints,11708
+gce_lane_eco,wire_length_um,93281.3
 gce_top,bench_ingress_elements_per_cycle,16
 gce_top,cell_area_um2,10456.1
 gce_top,core_area_um2,31736
@@ -48,8 +48,8 @@ gce_top_eco,exceptions,6
 gce_top_eco,hold_slack_ns,0.004103
 gce_top_eco,max_delays_ns,0.943
 gce_top_eco,period_ns,0.943
-gce_top_eco,power_mw,345.747
-gce_top_eco,setup_slack_ns,0.022985
+gce_top_eco,power_mw,345.753
+gce_top_eco,setup_slack_ns,0.022336
 gce_top_eco,synth_cells,34710
 gce_top_eco,timed_endpoints,69944
 gce_top_eco,wire_length_um,711367
