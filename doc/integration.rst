@@ -332,6 +332,10 @@ shift, with aligned rising edges.
      - the top's ``clk_ctl`` flops
      - 119
 
+After the late change chain 3 holds 5,352 flops, because each lane's chain 3
+takes the two flag flops of the change. Each lane also holds eight spare
+flops on no chain, with their inputs tied and their outputs open.
+
 ASAP7 scan flops have only an inverted output, so a chain inverts its data
 when its flops and inverters together are odd in number. The test program
 must take each chain's polarity from the final netlist.

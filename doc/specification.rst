@@ -743,7 +743,11 @@ The flop counts are those of the stitch logs (``build/lane/6_scan_stitch.log``
 and ``build/top/6_scan_stitch.log``), and the top chains 0 to 3 are eight lane
 chains each. The ``scan-shift`` checks shift a random pattern through every
 chain of the stitched netlists and passed at both levels
-(``build/checks/figures.txt``).
+(``build/checks/figures.txt``). They also count every flop of the netlist and
+fail on one that is on no chain. The only flops left off the chains are the
+eight spare flops of each lane (D tied low, output open), which the check
+lists and accepts only while they drive nothing. After the late change lane
+chain 3 holds 669 flops with the two flag flops, and top chain 3 holds 5,352.
 
 Threshold voltages
 ==================
