@@ -68,37 +68,51 @@ all twelve runs pass.
 Results
 =======
 
-Both whole runs after the change end in SIGNOFF PASS at commit 4bace59
-(``runs/gce_lane_eco_signoff_excerpt.txt``,
-``runs/gce_top_eco_signoff_excerpt.txt``). The lane's ``frozen`` check finds
-no port, pin, outline or placement change and no moved, resized or removed
-cell, with the two flag flops the only new clock sinks. The top's netlist is
-unchanged against the frozen one.
+The first version of the change signed off at both levels at commit 4bace59,
+with the flag flops off the chains. With them on the chains, both whole runs
+after the change end in SIGNOFF PASS in the release run at commit dc234ec
+(``runs/release.rst``, ``runs/gce_lane_eco_signoff_excerpt.txt``,
+``runs/gce_top_eco_signoff_excerpt.txt``), as they did in the recording runs
+before it. The lane's ``frozen`` check finds no port, pin, pin order, outline
+or placement change and no moved, resized or removed cell, with the two flag
+flops the only new clock sinks. The top's netlist is unchanged against the
+frozen one.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - lane, frozen
-     - lane, after the change
+     - lane, 4bace59
+     - lane, dc234ec
      - top, frozen
-     - top, after the change
+     - top, dc234ec
+   * - cells added
+     -
+     - 178
+     - 175
+     -
+     - 0
    * - setup slack, func SS
      - +62.2 ps
      - +61.6 ps
+     - +61.7 ps
      - +23.6 ps
-     - +23.0 ps
+     - +22.3 ps
    * - hold slack, FF
      - +11.7 ps
      - +11.1 ps
+     - +10.4 ps
      - +4.1 ps
      - +4.1 ps
    * - standard-cell area
      - 2,149.5 um2
      - 2,165.0 um2
+     - 2,164.9 um2
      - 10,456.1 um2
      - 10,456.1 um2
    * - IR drop, worst rail
+     - 0.92%
      - 0.92%
      - 0.92%
      - 1.15%
@@ -106,21 +120,26 @@ unchanged against the frozen one.
    * - power of the workload
      - 40.6 mW
      - 40.6 mW
+     - 40.6 mW
      - 345.5 mW
-     - 345.7 mW
+     - 345.8 mW
    * - mutants, all and control
      - 96.7%, 95%
      - 96.7%, 95%
+     - 96.7%, 95%
      - 93.3%, 100%
      - 93.3%, 100%
 
-The flat timing of the top with the changed lanes passes with +21.9 ps of
-setup (func, SS) and +2.9 ps of hold at worst (shift, SS)
-(``runs/flat_timing_excerpt.txt``). The whole ECO, from the frozen lane
-database to the top's views, takes about a minute and a half.
+The worst setup path of the top after the change runs from ``u_lane7``'s
+``scan_out[3]`` to the top's ``scan_out[3]`` port, as in the frozen top,
+with 1.3 ps less slack than there and 0.7 ps less than at 4bace59. It passes
+through the changed lane's timing view, and we did not trace the difference
+further. The flat timing of the top with the changed lanes passes with
++20.1 ps of setup (func, SS) and +3.0 ps of hold at worst (shift, SS), with
+every register timed in both modes (``runs/flat_timing_excerpt.txt``). The
+whole ECO, from the frozen lane database to the top's views, takes under a
+minute.
 
-The scan shift through every chain of the changed lane and of the top with
-the changed lanes, and the four-state reset simulation of the changed RTL,
-pass as well (``reset-x-eco``, ``scan-shift-eco`` in ``make check-all``,
-at 0bf3a93). Not run for the changed design: the SLVT share and histogram
-loop checks. The two flag flops are plain flops outside the scan chains.
+Every project check runs on the changed design too (the ``-eco`` checks of
+``make check-all``): reset, scan shift with every flop counted, SLVT share,
+histogram loop and flat timing. All pass in the release run.
