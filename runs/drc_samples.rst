@@ -12,7 +12,7 @@ before and after the late change::
 
 The frozen layouts are those of 46fe63f and the layouts after the change
 those of 28abe9b, with the flag flops on the scan chains. The release run
-rebuilt both from its clone and gave the same sign-off figures. The whole-run
+rebuilt both from its clone into the same DEF files, byte for byte. The whole-run
 draws of the frozen design are those of its sign-off at 46fe63f, and those
 after the change come from the recording runs at 4abb756. Wall times are long
 because up to three draws ran side by side with other runs.

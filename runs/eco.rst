@@ -1,6 +1,6 @@
-=================================
+==================================
 Late change: non-finite sums (ECO)
-=================================
+==================================
 
 The late change makes the lane drop non-finite sums: such a sum is not
 counted, not sent, leaves a residual of +0, and raises its chunk's flag in

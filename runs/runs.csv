@@ -16,3 +16,7 @@ top_signoff_46fe63f,top,signed off,23.6,0,4.1,0,0,10456.1,46fe63f
 lane_signoff_46fe63f,lane,signed off,62.2,0,11.7,0,0,2149.5,46fe63f
 lane_eco_4bace59,lane,ECO routed and signed off,61.6,0,11.1,0,0,2165.0,4bace59
 top_eco_4bace59,top,ECO (changed lanes) signed off,23.0,0,4.1,0,0,10456.1,4bace59
+lane_signoff_dc234ec,lane,release run signed off,62.2,0,11.7,0,0,2149.5,dc234ec
+top_signoff_dc234ec,top,release run signed off,23.6,0,4.1,0,0,10456.1,dc234ec
+lane_eco_dc234ec,lane,ECO with scan flag flops; release run signed off,61.7,0,10.4,0,0,2164.9,dc234ec
+top_eco_dc234ec,top,ECO (changed lanes); release run signed off,22.3,0,4.1,0,0,10456.1,dc234ec
