@@ -1,6 +1,6 @@
 # Hand-off to chip integration: the views of both levels, before and after the late change
 
-.PHONY: handoff handoff-frozen handoff-eco clean-handoff
+.PHONY: handoff handoff-frozen handoff-eco clean-handoff handoff-bad
 
 HANDOFF := build/handoff
 LANE_SET := $(HANDOFF)/lane
@@ -148,3 +148,11 @@ $(HANDOFF)/MANIFEST.txt: $(LANE_SET)/MANIFEST.txt $(TOP_SET)/MANIFEST.txt $(ECO_
 
 clean-handoff:
 	rm -rf $(HANDOFF)
+
+# The pin list stops on a DEF line that it does not understand
+.PHONY: handoff-bad
+handoff-bad:
+	@mkdir -p $(dir $(HANDOFF))
+	! python3 scripts/pin_order.py tests/cases/pin_order_bad.def > /dev/null 2> $(HANDOFF)-bad.log
+	grep -q "line not understood" $(HANDOFF)-bad.log
+	@echo "pin order: failed on its bad input, as it must"

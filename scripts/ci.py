@@ -15,6 +15,7 @@ STEPS = [
     ("lane flow to placement and equivalence", "make ci-lane"),
     ("lane floorplan check fails on a bad input", "make check-floorplan-bad"),
     ("lane stage checks fail on bad inputs", "make check-stage-bad"),
+    ("hand-off pin list fails on a bad input", "make handoff-bad"),
     ("lane early sign-off", "signoff run signoff/gce_lane.toml --early build/lane/5_global_place.def -j 8 --out build/signoff/ci_lane_early"),
     ("lane views and top synthesis", "make lane-views top-synth"),
     ("top early sign-off", "signoff run signoff/gce_top.toml --early build/top/synth.v -j 8 --out build/signoff/ci_top_early"),
