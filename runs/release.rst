@@ -90,6 +90,7 @@ the release run was started again at dc234ec. Nothing else failed.
 Not run in the release run: the proofs of the two surviving mutants
 (``make mutant-proofs``, ``runs/mutant_proofs.rst``) and the further DRC
 draws (``runs/drc_samples.rst``), which ran on the same layouts beforehand.
-The test command ran separately in another fresh clone of dc234ec and passed
-its 13 steps in 19 minutes.
+The test command ran separately, in a fresh clone of dc234ec beside the
+release run (13 steps passed in 19 minutes) and again at 01ed226, which adds
+a step for the hand-off's pin list (14 steps passed in 19 minutes).
 
