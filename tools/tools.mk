@@ -9,7 +9,7 @@ PNR_TOOL := laypnr
 
 # Synthesis: $(call synthesize,top,rtl files,sdc,libs,output folder)
 # DFFHQx4 has no scan twin, flops stay LVT, and scan flops and clock gates come in later or by instance.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *DFFHQN*_R
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *DFFHQN*_R *_ASAP7_75t_SL
 define synthesize
 	mkdir -p $(5)
 	SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_LIBS="$(4)" \
