@@ -14,9 +14,14 @@ include tools/proofs.mk
 
 all: lane
 
-# Libraries for synthesis and equivalence, SS corner, macros last
+# Speed grade of the layout: each level is closed against the fast grade's periods, and the same
+# database is signed off at both grades (constraints/grades.tcl holds the periods)
+export GCE_GRADE := fast
+
+# Libraries for synthesis and equivalence, SS corner, macros last. Synthesis maps to LVT and RVT;
+# SLVT is loaded so that netlists that repair has touched read and compare.
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-LANE_LIBS := $(foreach vt,LVT RVT,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+LANE_LIBS := $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
         $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
         $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
         $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -36,7 +41,7 @@ endef
 
 LANE := build/lane
 LANE_RTL := rtl/gce_pkg.sv $(sort $(filter-out rtl/gce_pkg.sv rtl/gce_top% rtl/gce_reset_sync.sv,$(wildcard rtl/*.sv)))
-LANE_SDC := constraints/gce_lane_func.sdc constraints/gce_lane_shift.sdc
+LANE_SDC := constraints/gce_lane_func.sdc constraints/gce_lane_shift.sdc constraints/grades.tcl
 FLOW_COMMON := flow/common/platform.tcl flow/common/open.tcl flow/lane/settings.tcl tools/tools.mk
 LANE_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power_grid 5_global_place 6_scan_stitch 7_spare_cells 8_detail_place \
         9_clock_tree 10_global_route 11_detail_route
@@ -50,7 +55,7 @@ $(LANE)/%: PNR_THREADS := 6
 $(LANE)/%: export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Synthesis
-$(LANE)/synth.key: $(LANE_RTL) constraints/gce_lane_func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(LANE)/synth.key: $(LANE_RTL) constraints/gce_lane_func.sdc constraints/grades.tcl tools/synth.tcl tools/tools.mk FORCE
 	$(content_key)
 
 $(LANE)/synth.v: $(LANE)/synth.key
@@ -131,9 +136,9 @@ $(LANE)/REPORT.txt: $(LANE)/synth.v $(LANE)/1_floorplan.odb $(LANE_TIMING:%=$(LA
 
 # Hand-off views of the final lane, Liberty and SPEF one session a corner
 LANE_CORNERS := ss tt ff
-lane-views: $(LANE)/views/gce_lane.lef $(LANE)/views/gce_lane.sdc $(LANE)/views/gce_lane_shift.sdc $(LANE)/views/gce_lane.v \
+lane-views: $(LANE)/views/gce_lane.lef $(LANE)/views/gce_lane.sdc $(LANE)/views/gce_lane_fast.sdc $(LANE)/views/gce_lane_shift.sdc $(LANE)/views/gce_lane.v \
         $(LANE_CORNERS:%=$(LANE)/views/gce_lane_%.lib) $(LANE_CORNERS:%=$(LANE)/views/gce_lane_%.spef)
-$(LANE)/views/gce_lane.lef $(LANE)/views/gce_lane.sdc $(LANE)/views/gce_lane_shift.sdc &: $(LANE)/final.odb \
+$(LANE)/views/gce_lane.lef $(LANE)/views/gce_lane.sdc $(LANE)/views/gce_lane_fast.sdc $(LANE)/views/gce_lane_shift.sdc &: $(LANE)/final.odb \
         flow/lane/views.tcl $(LANE_SDC)
 	$(call pnr,flow/lane/views.tcl,$(LANE)/views_lef.log,VIEW=lef)
 $(LANE)/views/gce_lane_%.lib $(LANE)/views/gce_lane_%.spef: $(LANE)/final.odb flow/lane/views.tcl \

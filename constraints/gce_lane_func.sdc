@@ -1,7 +1,8 @@
 # gce_lane in functional mode, in ps and fF as the ASAP7 libraries count
 
-# Core clock of the specification
-set clock_period 943
+# Core clock of the speed grade
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
+set clock_period $core_period
 # Every lane port is registered inside the lane, which keeps 40% of the period for its side of a port path
 set port_share_outside 0.60
 # The top's relay register sits beside the lane, so zero is the shortest outside delay

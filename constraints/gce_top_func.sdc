@@ -1,12 +1,13 @@
 # gce_top, functional mode
 
 set_units -time ps -capacitance fF
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
 
 # Clocks
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 # clk_ctl is clk divided by two in the NIC's clock generator, so it enters as a
 # primary clock with its rising edges on clk's. Crossings stay timed paths.
-create_clock -name clk_ctl -period 1886 [get_ports clk_ctl]
+create_clock -name clk_ctl -period $control_period [get_ports clk_ctl]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -60,10 +61,11 @@ set_output_delay {*}$control -max 850 $control_out
 set_output_delay {*}$control -min 0 $control_out
 
 # Scan ports
-# The chains carry no functional data, so their ports get the lane's own share of the period.
-set_input_delay {*}$core -max 377 [get_ports {scan_in[*]}]
+# The chains carry no functional data, so their ports get the lane's own share of the period, 40%.
+set scan_port_delay [expr {0.40 * $core_period}]
+set_input_delay {*}$core -max $scan_port_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 377 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $scan_port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Core reset
@@ -71,6 +73,6 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # delay only gives the port a clock, and the bound below is what times it.
 set_input_delay {*}$core 0 [get_ports rst_n]
 # The pin to the synchronizer takes at most one core period, whatever the clock latency.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer takes care of the release, so there is no hold check.
 set_false_path -hold -from [get_ports rst_n]

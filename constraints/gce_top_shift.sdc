@@ -4,8 +4,9 @@ set_units -time ps -capacitance fF
 
 # Clocks
 # The tester runs both clocks at 200 MHz with aligned rising edges.
-create_clock -name clk -period 5000 [get_ports clk]
-create_clock -name clk_ctl -period 5000 [get_ports clk_ctl]
+set shift_period 5000
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name clk_ctl -period $shift_period [get_ports clk_ctl]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -64,7 +65,8 @@ set_output_delay {*}$control -min 0 $control_out
 # rst_n may assert at any time and feeds only its synchronizer. Its zero input
 # delay only gives the port a clock, and the bound below is what times it.
 set_input_delay {*}$core 0 [get_ports rst_n]
-# The pin to the synchronizer takes at most one core period, whatever the clock latency.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# The pin to the synchronizer takes at most one core period, whatever the clock latency. The
+# core clock runs at the shift rate here, so the bound is the same at every speed grade.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer takes care of the release, so there is no hold check.
 set_false_path -hold -from [get_ports rst_n]

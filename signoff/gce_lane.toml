@@ -6,20 +6,23 @@ synth = "build/lane/synth.v"
 def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
+# Speed grade 1.06 GHz: the constraints take clk 943 ps and clk_ctl 1,886 ps
 [[mode]]
 name = "func"
 sdc = ["constraints/gce_lane_func.sdc"]
+vars = { GCE_GRADE = "standard" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gce_lane_shift.sdc"]
+vars = { GCE_GRADE = "standard" }
 
 # Lane port budget: 60% of the period outside the lane, 40% inside, from the mean clock arrival
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5658]
-output_ns = [0.0, 0.5658]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -16,20 +16,23 @@ gds = "build/eco/top/final.gds"
 start = "build/top/final.v"
 keep = ["ports", "netlist", "logic"]
 
+# Speed grade 1.06 GHz: the constraints take clk 943 ps and clk_ctl 1,886 ps
 [[mode]]
 name = "func"
 sdc = ["constraints/gce_top_func.sdc"]
+vars = { GCE_GRADE = "standard" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gce_top_shift.sdc"]
+vars = { GCE_GRADE = "standard" }
 
 # Scan ports carry no functional data, so in functional mode they get 40% of the period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.377]
-output_ns = [0.0, 0.377]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 # Shift mode runs every clock at 5 ns, and the tester gets 40% of it at each port
 [[timing.port]]
@@ -43,6 +46,8 @@ name = "gce_lane"
 lef = "build/eco/lane/views/gce_lane.lef"
 gds = "build/eco/lane/final.gds"
 lib = { slow = "build/eco/lane/views/gce_lane_ss.lib", typical = "build/eco/lane/views/gce_lane_tt.lib", fast = "build/eco/lane/views/gce_lane_ff.lib" }
+# The lane run of this grade and design, for levels and the lanes' power
+report = "build/signoff/gce_lane_eco/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -56,7 +61,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after global placement"
+reason = "the scan chains are stitched by location after global placement, and the top's own chains again by clock branch after the clock tree"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -14,9 +14,11 @@ set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib
 
 # Corners: SS 0.63 V 100 C for setup and hold, FF 0.77 V 0 C for hold
 set corner_tags {ss SS ff FF}
-set core_vts {LVT RVT}
+# SLVT is loaded in every session that times or changes a netlist, so that repair may use it and
+# every timer sees the cells it placed; the own check holds its share under the specification's 25%
+set core_vts {LVT RVT SLVT}
 
-# Flops come from the LVT library, and dont_use below keeps the RVT ones out
+# Flops come from the LVT library, and dont_use below keeps the RVT and SLVT ones out
 proc corner_libs {corner} {
     global lib_dir corner_tags core_vts macro_libs
     set tag [dict get $corner_tags $corner]
@@ -40,4 +42,4 @@ set tie_low_cell TIELOx1_ASAP7_75t_L
 set tie_high_cell TIEHIx1_ASAP7_75t_L
 
 # Cells the platform keeps out of placement, and flops without a scan twin
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *DFFHQN*_R SDF*_R}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *DFFHQN*_R SDF*_R *DFFHQN*_SL SDF*_SL}

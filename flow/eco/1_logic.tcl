@@ -65,14 +65,14 @@ foreach j {0 1} {
         lappend exponent [pin_net u_chunk.u_macro "wdata_in\[[expr {$low + $bit}]\]"]
     }
     set near "count_bin\[$j\]\[0\]\$_DFF_P_"
-    set high_a [add_gate first_high_a_$j AND4x1_ASAP7_75t_R [list A [lindex $exponent 0] B [lindex $exponent 1] C [lindex $exponent 2] D [lindex $exponent 3]] $near]
-    set high_b [add_gate first_high_b_$j AND4x1_ASAP7_75t_R [list A [lindex $exponent 4] B [lindex $exponent 5] C [lindex $exponent 6] D [lindex $exponent 7]] $near]
-    set first_nonfinite [add_gate first_nonfinite_$j AND2x2_ASAP7_75t_R [list A $high_a B $high_b] $near]
+    set high_a [add_gate first_high_a_$j AND4x1_ASAP7_75t_L [list A [lindex $exponent 0] B [lindex $exponent 1] C [lindex $exponent 2] D [lindex $exponent 3]] $near]
+    set high_b [add_gate first_high_b_$j AND4x1_ASAP7_75t_L [list A [lindex $exponent 4] B [lindex $exponent 5] C [lindex $exponent 6] D [lindex $exponent 7]] $near]
+    set first_nonfinite [add_gate first_nonfinite_$j AND2x2_ASAP7_75t_L [list A $high_a B $high_b] $near]
 
     # All ones is no bin, so the histogram does not count the sum
     for {set bit 0} {$bit < 7} {incr bit} {
         set name "count_bin\[$j\]\[$bit\]\$_DFF_P_"
-        set out [add_gate count_bin_${j}_$bit OR2x2_ASAP7_75t_R [list A [pin_net $name D] B $first_nonfinite] $name]
+        set out [add_gate count_bin_${j}_$bit OR2x2_ASAP7_75t_L [list A [pin_net $name D] B $first_nonfinite] $name]
         redrive $name $out
     }
 
@@ -82,26 +82,26 @@ foreach j {0 1} {
         lappend inverted [pin_net "g_second_pass\[$j\].pass_sum_3\[[expr {23 + $bit}]\]\$_DFF_P_" QN]
     }
     set near "egress_valid\[$j\]\$_SDFF_PP0_"
-    set low_a [add_gate pass_low_a_$j OR4x1_ASAP7_75t_R [list A [lindex $inverted 0] B [lindex $inverted 1] C [lindex $inverted 2] D [lindex $inverted 3]] $near]
-    set low_b [add_gate pass_low_b_$j OR4x1_ASAP7_75t_R [list A [lindex $inverted 4] B [lindex $inverted 5] C [lindex $inverted 6] D [lindex $inverted 7]] $near]
+    set low_a [add_gate pass_low_a_$j OR4x1_ASAP7_75t_L [list A [lindex $inverted 0] B [lindex $inverted 1] C [lindex $inverted 2] D [lindex $inverted 3]] $near]
+    set low_b [add_gate pass_low_b_$j OR4x1_ASAP7_75t_L [list A [lindex $inverted 4] B [lindex $inverted 5] C [lindex $inverted 6] D [lindex $inverted 7]] $near]
     # One copy of the finite flag for every eight residual bits
     set finite {}
     for {set group 0} {$group < 4} {incr group} {
-        lappend finite [add_gate pass_finite_${j}_$group OR2x2_ASAP7_75t_R [list A $low_a B $low_b] \
+        lappend finite [add_gate pass_finite_${j}_$group OR2x2_ASAP7_75t_L [list A $low_a B $low_b] \
             "write_data\[[expr {32 * $j + 8 * $group}]\]\$_DFF_P_"]
     }
-    set nonfinite [add_gate pass_nonfinite_$j NOR2x1_ASAP7_75t_R [list A $low_a B $low_b] $near]
+    set nonfinite [add_gate pass_nonfinite_$j NOR2x1_ASAP7_75t_L [list A $low_a B $low_b] $near]
 
     # Not sent, unless the lane is draining
     set drain_inverted [pin_net "drain_valid\[2\]\$_SDFF_PP0_" QN]
-    set allowed [add_gate egress_allowed_$j NAND2x1_ASAP7_75t_R [list A $nonfinite B $drain_inverted] $near]
-    set out [add_gate egress_valid_$j AND2x2_ASAP7_75t_R [list A [pin_net $near D] B $allowed] $near]
+    set allowed [add_gate egress_allowed_$j NAND2x1_ASAP7_75t_L [list A $nonfinite B $drain_inverted] $near]
+    set out [add_gate egress_valid_$j AND2x2_ASAP7_75t_L [list A [pin_net $near D] B $allowed] $near]
     redrive $near $out
 
     # Residual +0
     for {set bit 0} {$bit < 32} {incr bit} {
         set name "write_data\[[expr {32 * $j + $bit}]\]\$_DFF_P_"
-        set out [add_gate write_data_[expr {32 * $j + $bit}] AND2x2_ASAP7_75t_R [list A [pin_net $name D] B [lindex $finite [expr {$bit / 8}]]] $name]
+        set out [add_gate write_data_[expr {32 * $j + $bit}] AND2x2_ASAP7_75t_L [list A [pin_net $name D] B [lindex $finite [expr {$bit / 8}]]] $name]
         redrive $name $out
     }
 }
@@ -112,7 +112,7 @@ set near "u_histogram.histogram_spare\$_DFF_P_"
 set flag_clock [pin_net $near CLK]
 proc true_of {label name} {
     global near
-    add_gate ${label}_true INVx1_ASAP7_75t_R [list A [pin_net $name QN]] $near
+    add_gate ${label}_true INVx1_ASAP7_75t_L [list A [pin_net $name QN]] $near
 }
 set valid [true_of count_valid "stage_valid\[6\]\$_SDFF_PP0_"]
 set bank [true_of count_bank "stage_chunk\[6\]\[0\]\$_DFF_P_"]
@@ -129,18 +129,18 @@ foreach j {0 1} {
     for {set bit 0} {$bit < 7} {incr bit} {
         lappend inverted [pin_net "count_bin\[$j\]\[$bit\]\$_DFF_P_" QN]
     }
-    set any_a [add_gate seen_a_$j OR4x1_ASAP7_75t_R [list A [lindex $inverted 0] B [lindex $inverted 1] C [lindex $inverted 2] D [lindex $inverted 3]] $near]
-    set any_b [add_gate seen_b_$j OR3x1_ASAP7_75t_R [list A [lindex $inverted 4] B [lindex $inverted 5] C [lindex $inverted 6]] $near]
-    lappend seen [add_gate seen_$j NOR2x1_ASAP7_75t_R [list A $any_a B $any_b] $near]
+    set any_a [add_gate seen_a_$j OR4x1_ASAP7_75t_L [list A [lindex $inverted 0] B [lindex $inverted 1] C [lindex $inverted 2] D [lindex $inverted 3]] $near]
+    set any_b [add_gate seen_b_$j OR3x1_ASAP7_75t_L [list A [lindex $inverted 4] B [lindex $inverted 5] C [lindex $inverted 6]] $near]
+    lappend seen [add_gate seen_$j NOR2x1_ASAP7_75t_L [list A $any_a B $any_b] $near]
 }
-set seen [add_gate seen OR2x2_ASAP7_75t_R [list A [lindex $seen 0] B [lindex $seen 1]] $near]
+set seen [add_gate seen OR2x2_ASAP7_75t_L [list A [lindex $seen 0] B [lindex $seen 1]] $near]
 
 # The last slice of a bank's readout clears its flag
 set slice_low {}
 for {set bit 0} {$bit < 4} {incr bit} {
     lappend slice_low [pin_net "u_histogram.read_slice\[$bit\]\$_DFFE_PP_" QN]
 }
-set slice_zero [add_gate slice_zero AND4x1_ASAP7_75t_R [list A [lindex $slice_low 0] B [lindex $slice_low 1] C [lindex $slice_low 2] D [lindex $slice_low 3]] $near]
+set slice_zero [add_gate slice_zero AND4x1_ASAP7_75t_L [list A [lindex $slice_low 0] B [lindex $slice_low 1] C [lindex $slice_low 2] D [lindex $slice_low 3]] $near]
 
 # The flags are scan flops, like every other register of the lane
 set flag_master [$db findMaster [dict get $scan_flop_map DFFHQNx1]_ASAP7_75t_L]
@@ -155,13 +155,13 @@ foreach flag_bank {0 1} bank_net [list $bank_low $bank] read_net [list $read_ban
     [$flop findITerm QN] connect $flag_low
     lappend added [$flop getName]
 
-    set flag [add_gate nonfinite_${flag_bank}_true INVx1_ASAP7_75t_R [list A $flag_low] $near]
-    set set_term [add_gate set_$flag_bank AND3x1_ASAP7_75t_R [list A $valid B $bank_net C $seen] $near]
-    set end_term [add_gate end_$flag_bank AND3x1_ASAP7_75t_R [list A $reading B $read_net C $slice_zero] $near]
-    set clear [add_gate clear_$flag_bank OR2x2_ASAP7_75t_R [list A $reset B $end_term] $near]
-    set keep [add_gate keep_$flag_bank OR2x2_ASAP7_75t_R [list A $flag B $set_term] $near]
-    set clear_low [add_gate clear_low_$flag_bank INVx1_ASAP7_75t_R [list A $clear] $near]
-    set next [add_gate next_$flag_bank AND2x2_ASAP7_75t_R [list A $keep B $clear_low] $near]
+    set flag [add_gate nonfinite_${flag_bank}_true INVx1_ASAP7_75t_L [list A $flag_low] $near]
+    set set_term [add_gate set_$flag_bank AND3x1_ASAP7_75t_L [list A $valid B $bank_net C $seen] $near]
+    set end_term [add_gate end_$flag_bank AND3x1_ASAP7_75t_L [list A $reading B $read_net C $slice_zero] $near]
+    set clear [add_gate clear_$flag_bank OR2x2_ASAP7_75t_L [list A $reset B $end_term] $near]
+    set keep [add_gate keep_$flag_bank OR2x2_ASAP7_75t_L [list A $flag B $set_term] $near]
+    set clear_low [add_gate clear_low_$flag_bank INVx1_ASAP7_75t_L [list A $clear] $near]
+    set next [add_gate next_$flag_bank AND2x2_ASAP7_75t_L [list A $keep B $clear_low] $near]
     [$flop findITerm D] connect $next
     lappend flags $flag
 }
@@ -232,8 +232,8 @@ foreach name [lsort -unique $scan_changed] {
 }
 
 # The spare bit carries the flag of the bank being read out
-set selected [add_gate spare_select AO22x1_ASAP7_75t_R [list A1 $read_bank_low A2 [lindex $flags 0] B1 $read_bank B2 [lindex $flags 1]] $near]
-redrive $near [add_gate spare AND2x2_ASAP7_75t_R [list A $reading B $selected] $near]
+set selected [add_gate spare_select AO22x1_ASAP7_75t_L [list A1 $read_bank_low A2 [lindex $flags 0] B1 $read_bank B2 [lindex $flags 1]] $near]
+redrive $near [add_gate spare AND2x2_ASAP7_75t_L [list A $reading B $selected] $near]
 
 puts "eco: [llength $added] cells added, [llength $changed] registers with a new input"
 foreach name $changed {

@@ -117,3 +117,15 @@ foreach corner {ss ff} {
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $filler_cells $build_dir/final.v
+
+# Slack on the extracted wires
+# The change must meet setup and hold at both corners as it stands, so the stage fails on any
+# negative slack (the outputs are then deleted, and nothing downstream takes them).
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "eco slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+report_checks -path_delay max -group_path_count 5 -format end
+if {$setup_slack < 0 || $hold_slack < 0} {
+    error [format "eco: negative slack after routing (setup %.1f ps, hold %.1f ps)" $setup_slack $hold_slack]
+}

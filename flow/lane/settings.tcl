@@ -77,5 +77,6 @@ set bottom_routing_layer M2
 set top_routing_layer M6
 
 # Fill
-# Plain fillers of both Vt flavours, because decaps placed after routing can break M1 spacing to the wires
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers of every Vt flavour, because decaps placed after routing can break M1 spacing to the wires
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

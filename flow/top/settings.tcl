@@ -120,7 +120,8 @@ set top_routing_layer M7
 set clock_layers M4-M7
 
 # Fill
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Drop estimate
 # Each lane draws what its own workload run gave (40.6 mW, most of it in its

@@ -6,7 +6,7 @@ TOP := build/top
 LANE_VIEWS ?= $(LANE)/views
 TOP_LANE_VIEWS := $(LANE_VIEWS)/gce_lane.lef $(LANE_VIEWS)/gce_lane_ss.lib
 TOP_RTL := rtl/gce_pkg.sv rtl/gce_clock_gate.sv rtl/gce_reset_sync.sv $(sort $(wildcard rtl/gce_top*.sv))
-TOP_SDC := constraints/gce_top_func.sdc constraints/gce_top_shift.sdc
+TOP_SDC := constraints/gce_top_func.sdc constraints/gce_top_shift.sdc constraints/grades.tcl
 TOP_COMMON := flow/common/platform.tcl flow/common/open.tcl flow/top/settings.tcl tools/tools.mk
 TOP_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power_grid 5_global_place 6_scan_stitch 7_detail_place
 TOP_ROUTE_STAGES := 8_clock_tree 9_global_route 10_detail_route
@@ -21,7 +21,7 @@ TOP_ENV := PNR_THREADS=6 BUILD_DIR=$(TOP) LANE_VIEWS=$(LANE_VIEWS) PNR_HOOKS=too
 
 # Synthesis
 top-synth: $(TOP)/synth.v
-$(TOP)/synth.key: $(TOP_RTL) $(TOP_LANE_VIEWS) constraints/gce_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(TOP)/synth.key: $(TOP_RTL) $(TOP_LANE_VIEWS) constraints/gce_top_func.sdc constraints/grades.tcl tools/synth.tcl tools/tools.mk FORCE
 	$(content_key)
 
 $(TOP)/synth.v: $(TOP)/synth.key
@@ -61,9 +61,9 @@ $(TOP)/final.gds: $(TOP)/final.def flow/top/stream_gds.py $(LANE)/final.gds $(LA
 
 # Hand-off views, Liberty and SPEF one session a corner
 TOP_CORNERS := ss tt ff
-top-views: $(TOP)/views/gce_top.lef $(TOP)/views/gce_top.sdc $(TOP)/views/gce_top_shift.sdc $(TOP)/views/gce_top.v \
+top-views: $(TOP)/views/gce_top.lef $(TOP)/views/gce_top.sdc $(TOP)/views/gce_top_fast.sdc $(TOP)/views/gce_top_shift.sdc $(TOP)/views/gce_top.v \
         $(TOP_CORNERS:%=$(TOP)/views/gce_top_%.lib) $(TOP_CORNERS:%=$(TOP)/views/gce_top_%.spef)
-$(TOP)/views/gce_top.lef $(TOP)/views/gce_top.sdc $(TOP)/views/gce_top_shift.sdc &: $(TOP)/final.odb flow/top/views.tcl \
+$(TOP)/views/gce_top.lef $(TOP)/views/gce_top.sdc $(TOP)/views/gce_top_fast.sdc $(TOP)/views/gce_top_shift.sdc &: $(TOP)/final.odb flow/top/views.tcl \
         $(TOP_SDC)
 	$(call pnr,flow/top/views.tcl,$(TOP)/views_lef.log,$(TOP_ENV) VIEW=lef)
 $(TOP)/views/gce_top_%.lib $(TOP)/views/gce_top_%.spef: $(TOP)/final.odb flow/top/views.tcl flow/top/open_corners.tcl \

@@ -12,12 +12,18 @@ if {$view eq "lef"} {
     read_liberty [lane_lib $corner]
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
-    read_sdc $func_sdc
-    set_propagated_clock [all_clocks]
-    write_sdc -map_hpins $view_dir/$design.sdc
+    # Functional constraints at each speed grade, the 1.06 GHz one under the plain name. The
+    # first mode named replaces the default one and starts empty, and each later one starts
+    # empty too, so every file is measured on the same clock tree without the others' constraints.
+    foreach {grade suffix} {standard "" fast _fast} {
+        set ::GCE_GRADE $grade
+        set_mode func_$grade
+        read_sdc $func_sdc
+        set_propagated_clock [all_clocks]
+        write_sdc -map_hpins $view_dir/$design$suffix.sdc
+    }
+    unset ::GCE_GRADE
 
-    # The first mode named replaces the default one and starts empty, so the shift
-    # constraints are measured on the same clock tree without any functional ones left
     set_mode shift
     read_sdc $shift_sdc
     set_propagated_clock [all_clocks]
@@ -28,15 +34,13 @@ if {$view eq "lef"} {
     set corners [list $corner]
     source flow/top/open_corners.tcl
 
-    # The driving cell would enter every arc of the model, so the view is timed without it
-    set sdc_file [open $func_sdc]
-    set sdc_text [read $sdc_file]
-    close $sdc_file
-    set undriven_sdc $build_dir/${design}_func_undriven_$corner.sdc
-    set undriven [open $undriven_sdc w]
-    puts $undriven [regsub -all -line {^set_driving_cell .*$} $sdc_text {}]
-    close $undriven
-    read_sdc $undriven_sdc
+    # The driving cell would enter every arc of the model, so the view is timed without it.
+    # The SDC is read as it stands, with set_driving_cell made a no-op for the read.
+    rename set_driving_cell set_driving_cell_of_sdc
+    proc set_driving_cell {args} {}
+    read_sdc $func_sdc
+    rename set_driving_cell {}
+    rename set_driving_cell_of_sdc set_driving_cell
     set_propagated_clock [all_clocks]
 
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -32,19 +32,20 @@ CHECK_lane-utilization := python3 $(CHECK_SCRIPTS)/lane_utilization.py \
 CHECK_histogram-loop := python3 $(CHECK_SCRIPTS)/histogram_loop.py $(CHECK_SIM) --bound 40 \
     --out $(CHECKS)/histogram_loop
 
-CHECK_flat-timing := python3 $(CHECK_SCRIPTS)/flat_timing.py --timer '$(CHECK_TIMER)' --jobs $(CHECK_JOBS) \
-    --top gce_top --top-netlist build/top/final.v --top-spef 'build/top/views/gce_top_{corner}.spef' \
-    --lane-netlist build/lane/final.v --lane-netlist build/lane/views/gce_lane.v \
-    --lane-spef 'build/lane/views/gce_lane_{corner}.spef' \
-    --mode func=constraints/gce_top_func.sdc --mode shift=constraints/gce_top_shift.sdc --out $(CHECKS)/flat
+# Flat timing at each speed grade: the same layout against each grade's periods
+define flat_timing
+GCE_GRADE=$(1) python3 $(CHECK_SCRIPTS)/flat_timing.py --name $(2) --timer '$(CHECK_TIMER)' --jobs $(CHECK_JOBS) \
+    --top gce_top --top-netlist $(3)/top/final.v --top-spef '$(3)/top/views/gce_top_{corner}.spef' \
+    --lane-netlist $(3)/lane/final.v --lane-netlist $(3)/lane/views/gce_lane.v \
+    --lane-spef '$(3)/lane/views/gce_lane_{corner}.spef' \
+    --mode func=constraints/gce_top_func.sdc --mode shift=constraints/gce_top_shift.sdc --out $(CHECKS)/$(4)
+endef
+CHECK_flat-timing-fast := $(call flat_timing,fast,flat-timing-fast,build,flat_fast)
+CHECK_flat-timing-standard := $(call flat_timing,standard,flat-timing-standard,build,flat_standard)
 
 # The same flat timing after the late change: the changed lane in the frozen top
-CHECK_flat-timing-eco := python3 $(CHECK_SCRIPTS)/flat_timing.py --name flat-timing-eco --timer '$(CHECK_TIMER)' \
-    --jobs $(CHECK_JOBS) --top gce_top --top-netlist build/eco/top/final.v \
-    --top-spef 'build/eco/top/views/gce_top_{corner}.spef' \
-    --lane-netlist build/eco/lane/final.v --lane-netlist build/eco/lane/views/gce_lane.v \
-    --lane-spef 'build/eco/lane/views/gce_lane_{corner}.spef' \
-    --mode func=constraints/gce_top_func.sdc --mode shift=constraints/gce_top_shift.sdc --out $(CHECKS)/flat_eco
+CHECK_flat-timing-eco-fast := $(call flat_timing,fast,flat-timing-eco-fast,build/eco,flat_eco_fast)
+CHECK_flat-timing-eco-standard := $(call flat_timing,standard,flat-timing-eco-standard,build/eco,flat_eco_standard)
 
 # Reset and scan after the late change: the changed RTL, and the changed lane's netlist in the frozen top
 CHECK_reset-x-eco := python3 $(CHECK_SCRIPTS)/reset_x.py --name reset-x-eco $(CHECK_SIM) \
@@ -60,8 +61,9 @@ CHECK_slvt-share-eco := python3 $(CHECK_SCRIPTS)/slvt_share.py --name slvt-share
 CHECK_histogram-loop-eco := python3 $(CHECK_SCRIPTS)/histogram_loop.py --name histogram-loop-eco $(CHECK_SIM) \
     --design designs/gce_top_eco.json --bound 40 --out $(CHECKS)/histogram_loop_eco
 
-CHECK_NAMES := reset-x scan-shift slvt-share lane-channels lane-utilization histogram-loop flat-timing \
-    flat-timing-eco reset-x-eco scan-shift-eco slvt-share-eco histogram-loop-eco
+CHECK_NAMES := reset-x scan-shift slvt-share lane-channels lane-utilization histogram-loop flat-timing-fast \
+    flat-timing-standard flat-timing-eco-fast flat-timing-eco-standard reset-x-eco scan-shift-eco slvt-share-eco \
+    histogram-loop-eco
 
 # The same commands on bad inputs
 BAD_reset-x := python3 $(CHECK_SCRIPTS)/reset_x.py $(CHECK_SIM) \
@@ -127,7 +129,10 @@ define bad_run
   echo "$(1): failed on its bad input, as it must" )
 endef
 
-BAD_flat-timing-eco := $(BAD_flat-timing)
+BAD_flat-timing-fast := $(BAD_flat-timing)
+BAD_flat-timing-standard := $(BAD_flat-timing)
+BAD_flat-timing-eco-fast := $(BAD_flat-timing)
+BAD_flat-timing-eco-standard := $(BAD_flat-timing)
 BAD_reset-x-eco := $(BAD_reset-x)
 BAD_scan-shift-eco := $(BAD_scan-shift)
 BAD_slvt-share-eco := $(BAD_slvt-share)

@@ -1,0 +1,50 @@
+# The lane at the 1.25 GHz grade: the same database as gce_lane, closed against 800 ps
+include = "signoff/gce_lane_fast.limits.toml"
+design = "designs/gce_lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+# Speed grade 1.25 GHz: the constraints take clk 800 ps and clk_ctl 1,600 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/gce_lane_func.sdc"]
+vars = { GCE_GRADE = "fast" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gce_lane_shift.sdc"]
+vars = { GCE_GRADE = "fast" }
+
+# Lane port budget: 60% of the period outside the lane, 40% inside, from the mean clock arrival
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
