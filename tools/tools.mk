@@ -29,3 +29,6 @@ endef
 define equivalence
 	tools/equivalence.sh $(1) "$(2)" $(3) "$(4)" $(5)
 endef
+
+# Commands that the prerequisites check looks for; the simulator's is set in sim.mk
+TOOL_COMMANDS = $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) eqcheck
