@@ -9,6 +9,9 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 OPENROAD ?= openroad
 
+# Plain make builds the lane, whatever the includes below define first
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/proofs.mk
 
@@ -100,7 +103,7 @@ $(LANE)/checks.key: $(LANE)/8_detail_place.odb flow/lane/check_stage.tcl $(FLOW_
 
 $(LANE)/checks.pass: $(LANE)/checks.key
 	$(call pnr,flow/lane/check_stage.tcl,$(LANE)/checks_func.log,STAGE_DB=$(LANE)/8_detail_place.odb STAGE_SDC=constraints/gce_lane_func.sdc)
-	$(call pnr,flow/lane/check_stage.tcl,$(LANE)/checks_shift.log,STAGE_DB=$(LANE)/8_detail_place.odb STAGE_SDC=constraints/gce_lane_shift.sdc STAGE_GATED_UNTIMED=1)
+	$(call pnr,flow/lane/check_stage.tcl,$(LANE)/checks_shift.log,STAGE_DB=$(LANE)/8_detail_place.odb STAGE_SDC=constraints/gce_lane_shift.sdc)
 	scripts/check_floorplan.py --settings flow/lane/settings.tcl --interface doc/interface.rst \
 	    --floorplan $(LANE)/1_floorplan.def --placed $(LANE)/8_detail_place.def
 	scripts/cell_mix.py $(LANE)/8_detail_place.def
@@ -149,17 +152,20 @@ $(LANE)/views/gce_lane.v: $(LANE)/final.v
 	cp $< $@
 
 # Picture
+# ImageMagick writes the time of conversion into every PNG. Those chunks are left out, so that
+# the same layout gives the same bytes and a rebuild leaves the pictures in runs/ unchanged.
+PNG_OPTIONS := -define png:exclude-chunks=date,time
 lane-picture: runs/gce_lane_placed.png
 runs/gce_lane_placed.png: $(LANE)/8_detail_place.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(LANE)/placed_full.png \
 	    $(OPENROAD) -exit flow/common/picture.tcl > $(LANE)/picture.log 2>&1 || (tail $(LANE)/picture.log; exit 1)
-	magick $(LANE)/placed_full.png -colors 32 PNG8:$@
+	magick $(LANE)/placed_full.png -colors 32 $(PNG_OPTIONS) PNG8:$@
 
 lane-routed-picture: runs/gce_lane_routed.png
 runs/gce_lane_routed.png: $(LANE)/final.def flow/lane/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(LANE)/routed_full.png \
 	    $(OPENROAD) -exit flow/lane/picture.tcl > $(LANE)/routed_picture.log 2>&1 || (tail $(LANE)/routed_picture.log; exit 1)
-	magick $(LANE)/routed_full.png -colors 64 PNG8:$@
+	magick $(LANE)/routed_full.png -colors 64 $(PNG_OPTIONS) PNG8:$@
 
 # CI: synthesis through placement, the checks, then equivalence
 ci-lane: lane-checks lane-equivalence
@@ -176,6 +182,16 @@ check-stage-bad: $(LANE)/8_detail_place.odb
 	! $(call pnr_run,flow/lane/check_stage.tcl,$(LANE)/checks_bad.log,STAGE_DB=$(LANE)/checks/broken_layout.odb STAGE_SDC=constraints/gce_lane_func.sdc)
 	grep -E "^(constraints|macro|placement|supply)" $(LANE)/checks_bad.log
 
+# A pytest.py that fails to import, put first on PYTHONPATH, stands for a Python without pytest
+.PHONY: prerequisites-bad
+prerequisites-bad:
+	@mkdir -p build/prerequisites_bad
+	echo 'raise ImportError("left out by make prerequisites-bad")' > build/prerequisites_bad/pytest.py
+	! PYTHONPATH=build/prerequisites_bad scripts/prerequisites.sh $(TOOL_COMMANDS) > build/prerequisites_bad/run.log
+	cat build/prerequisites_bad/run.log
+	grep -q "^Python module pytest: not found" build/prerequisites_bad/run.log
+	@echo "prerequisites: failed on its bad input, as it must"
+
 clean-lane:
 	rm -rf $(LANE)
 
@@ -185,9 +201,13 @@ clean-lane:
 # ---------------------------------------------------------------- own checks and CI
 include scripts/checks/checks.mk
 
-.PHONY: ci signoff
+.PHONY: ci signoff prerequisites
 ci:
 	python3 scripts/ci.py
+
+# Programs and Python modules of the release run, the hand-off and our own checks
+prerequisites:
+	scripts/prerequisites.sh $(TOOL_COMMANDS)
 
 # Release: every level to GDS, the late change on it, the sign-off command on the
 # lane and then the top, before and after the change, then our own checks. The
@@ -198,9 +218,9 @@ SIGNOFF_RUN := signoff run --release -j $(SIGNOFF_CORES)
 # Each run is a target of its own, so that 'make -k signoff' gives every verdict.
 SIGNOFF_CONFIGS := gce_lane gce_top gce_lane_eco gce_top_eco
 .PHONY: $(SIGNOFF_CONFIGS:%=signoff-%)
-signoff: $(SIGNOFF_CONFIGS:%=signoff-%)
+signoff: prerequisites $(SIGNOFF_CONFIGS:%=signoff-%)
 	$(MAKE) check-all
-$(SIGNOFF_CONFIGS:%=signoff-%): signoff-%: lane-final top-final eco
+$(SIGNOFF_CONFIGS:%=signoff-%): signoff-%: prerequisites lane-final top-final eco
 	$(SIGNOFF_RUN) signoff/$*.toml
 include flow/top/top.mk
 include flow/eco/eco.mk

@@ -90,13 +90,13 @@ $(TOP)/%.png: $(TOP)/%.def flow/top/picture.tcl $(TOP_LANE_VIEWS)
 	    $(OPENROAD) -exit flow/top/picture.tcl > $(TOP)/$*_picture.log 2>&1 || (tail $(TOP)/$*_picture.log; exit 1)
 
 runs/gce_top_placed.png: $(TOP)/7_detail_place.png
-	magick $< -colors 32 PNG8:$@
+	magick $< -colors 32 $(PNG_OPTIONS) PNG8:$@
 
 top-routed-picture: runs/gce_top_routed.png
 runs/gce_top_routed.png: $(TOP)/final.def flow/top/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TOP)/routed_full.png LANE_VIEWS=$(LANE_VIEWS) \
 	    $(OPENROAD) -exit flow/top/routed_picture.tcl > $(TOP)/routed_picture.log 2>&1 || (tail $(TOP)/routed_picture.log; exit 1)
-	magick $(TOP)/routed_full.png -colors 64 PNG8:$@
+	magick $(TOP)/routed_full.png -colors 64 $(PNG_OPTIONS) PNG8:$@
 
 clean-top:
 	rm -rf $(TOP)/synth $(TOP)/synth.* $(TOP)/[1-9]_* $(TOP)/1[01]_* $(TOP)/final.* $(TOP)/views $(TOP)/feeds_* $(TOP)/ir_*
