@@ -13,7 +13,7 @@ ECO_LANE_RTL := $(LANE_RTL:%=$(ECO_SRC)/%)
 
 eco: eco-lane eco-top
 eco-src: $(ECO_SRC)/patched
-eco-lane: $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds eco-lane-views
+eco-lane: $(ECO_LANE)/0_margin.txt $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds eco-lane-views
 eco-top: $(ECO_TOP)/final.gds eco-top-views
 
 $(ECO)/%: THREADS := 6
@@ -38,8 +38,13 @@ $(ECO_LANE)/synth.v: $(ECO_SRC)/patched constraints/gce_lane_func.sdc constraint
 	$(call synthesize,gce_lane,$(ECO_LANE_RTL),constraints/gce_lane_func.sdc,$(LANE_LIBS),$(ECO_LANE)/synth)
 	cp $(ECO_LANE)/synth/synth.v $@
 
-# ECO stages on the frozen lane
+# ECO stages on the frozen lane, after the slack that the frozen lane leaves them
 ECO_LANE_ENV := BUILD_DIR=$(ECO_LANE) ECO_START=$(LANE)/final.odb
+$(ECO_LANE)/0_margin.txt: $(LANE)/final.odb $(LANE)/views/gce_lane_ss.spef flow/eco/0_margin.tcl $(FLOW_COMMON) \
+        flow/lane/open_corners.tcl $(LANE_SDC)
+	@mkdir -p $(@D)
+	$(call pnr,flow/eco/0_margin.tcl,$(ECO_LANE)/0_margin.log,$(ECO_LANE_ENV) ECO_SPEF=$(LANE)/views/gce_lane_ss.spef)
+
 $(ECO_LANE)/1_logic.odb: $(LANE)/final.odb flow/eco/1_logic.tcl $(FLOW_COMMON) flow/lane/open_corners.tcl
 	@mkdir -p $(@D)
 	$(call pnr,flow/eco/1_logic.tcl,$(ECO_LANE)/1_logic.log,$(ECO_LANE_ENV))
