@@ -16,9 +16,14 @@ STEPS = [
     ("lane floorplan check fails on a bad input", "make check-floorplan-bad"),
     ("lane stage checks fail on bad inputs", "make check-stage-bad"),
     ("hand-off pin list fails on a bad input", "make handoff-bad"),
+    ("prerequisites check fails on a bad input", "make prerequisites-bad"),
+    ("every configuration reads", "for config in signoff/gce_*.toml; do signoff validate $config || exit 1; done"),
     ("lane early sign-off", "signoff run signoff/gce_lane.toml --early build/lane/5_global_place.def -j 8 --out build/signoff/ci_lane_early"),
+    ("lane early sign-off at 1.25 GHz", "signoff run signoff/gce_lane_fast.toml --early build/lane/5_global_place.def -j 8 --out build/signoff/ci_lane_fast_early"),
     ("lane views and top synthesis", "make lane-views top-synth"),
     ("top early sign-off", "signoff run signoff/gce_top.toml --early build/top/synth.v -j 8 --out build/signoff/ci_top_early"),
+    ("top early sign-off at 1.25 GHz", "signoff run signoff/gce_top_fast.toml --early build/top/synth.v -j 8 --out build/signoff/ci_top_fast_early"),
+    ("configurations after the late change at 1.25 GHz against the lock", "signoff run signoff/gce_lane_fast_eco.toml --only lock -j 8 --out build/signoff/ci_lane_fast_eco_lock && signoff run signoff/gce_top_fast_eco.toml --only lock -j 8 --out build/signoff/ci_top_fast_eco_lock"),
 ]
 
 

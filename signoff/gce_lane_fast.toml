@@ -48,3 +48,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# The workload runs the bench at this grade's period
+[power]
+workload = "test=workload +period_ns=0.8"

@@ -88,6 +88,8 @@ reason = "every read answers OKAY, also at an address that names no register"
 # (25, 25) um and VSS from (50, 25) um. A bump is about 16 um across, so it feeds every M9 strap of
 # its net that it covers, at three points along each (flow/top/feed_points.py on the final DEF).
 [power]
+# The workload runs the bench at this grade's period
+workload = "test=workload +period_ns=0.8"
 sources.VDD = [
     ["M9", 29.331, 19.000],
     ["M9", 29.331, 25.000],
