@@ -322,8 +322,8 @@ shift, with aligned rising edges.
      - contents
      - flops per chain
    * - 0 to 3
-     - lane chains 0 to 3 of ``u_lane0`` to ``u_lane7`` in series, lane 0
-       first
+     - lane chains 0 to 3 in series, in the order ``u_lane0`` to ``u_lane3``,
+       then ``u_lane7`` to ``u_lane4``
      - 5,328, 5,328, 5,328, 5,336
    * - 4 to 6
      - the top's ``clk`` flops

@@ -301,8 +301,11 @@ Scan
      - out
      - chain outputs, tied low in the RTL and driven once the chains are stitched
 
-Chains 0 to 3 pass through the lanes' chains 0 to 3, lane 0 first. Chains 4
-to 6 hold the top's ``clk`` flops and chain 7 its ``clk_ctl`` flops.
+Chains 0 to 3 pass through the lanes' chains 0 to 3 in the order ``u_lane0``,
+``u_lane1``, ``u_lane2``, ``u_lane3``, ``u_lane7``, ``u_lane6``, ``u_lane5``,
+``u_lane4``: along the upper row to the east and back along the lower row,
+so that they leave from ``u_lane4`` beside the west edge. Chains 4 to 6 hold
+the top's ``clk`` flops and chain 7 its ``clk_ctl`` flops.
 
 Registers
 =========

@@ -489,6 +489,9 @@ module gce_top
   );
 
   // Lanes and their scan chains
+  // The chains pass the upper row west to east and the lower row east to west,
+  // so that they leave from u_lane4 beside the scan pins on the west edge:
+  // chain[k] joins the k-th and (k+1)-th lane in that order, not lane k.
   logic [3:0] chain [LANES+1];
 
   assign chain[0] = scan_in[3:0];
@@ -598,8 +601,8 @@ module gce_top
     .clk             (clk),
     .reset           (core_reset),
     .scan_en         (scan_en),
-    .scan_in         (chain[4]),
-    .scan_out        (chain[5]),
+    .scan_in         (chain[7]),
+    .scan_out        (chain[8]),
     .ingress_valid   (lane_ingress_valid[4]),
     .ingress_kind    (lane_ingress_kind[4]),
     .ingress_first   (lane_ingress_first[4]),
@@ -623,8 +626,8 @@ module gce_top
     .clk             (clk),
     .reset           (core_reset),
     .scan_en         (scan_en),
-    .scan_in         (chain[5]),
-    .scan_out        (chain[6]),
+    .scan_in         (chain[6]),
+    .scan_out        (chain[7]),
     .ingress_valid   (lane_ingress_valid[5]),
     .ingress_kind    (lane_ingress_kind[5]),
     .ingress_first   (lane_ingress_first[5]),
@@ -648,8 +651,8 @@ module gce_top
     .clk             (clk),
     .reset           (core_reset),
     .scan_en         (scan_en),
-    .scan_in         (chain[6]),
-    .scan_out        (chain[7]),
+    .scan_in         (chain[5]),
+    .scan_out        (chain[6]),
     .ingress_valid   (lane_ingress_valid[6]),
     .ingress_kind    (lane_ingress_kind[6]),
     .ingress_first   (lane_ingress_first[6]),
@@ -673,8 +676,8 @@ module gce_top
     .clk             (clk),
     .reset           (core_reset),
     .scan_en         (scan_en),
-    .scan_in         (chain[7]),
-    .scan_out        (chain[8]),
+    .scan_in         (chain[4]),
+    .scan_out        (chain[5]),
     .ingress_valid   (lane_ingress_valid[7]),
     .ingress_kind    (lane_ingress_kind[7]),
     .ingress_first   (lane_ingress_first[7]),

@@ -55,13 +55,12 @@ module gce_top_ingress
   assign accept = s_axis_tvalid && s_axis_tready;
 
   // Port register
-  // Nothing but the gate enable looks at the port in the cycle of the beat, and
+  // Nothing but the load enable looks at the port in the cycle of the beat, and
   // every decision below starts from these flops.
   logic         port_valid;
   logic [255:0] port_data;
   logic         port_user;
   logic         port_last;
-  logic         port_clk;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -71,17 +70,15 @@ module gce_top_ingress
     end
   end
 
-  gce_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    port_data <= s_axis_tdata;
-    port_user <= s_axis_tuser;
-    port_last <= s_axis_tlast;
+  // The payload holds through a mux on the free-running clock, as the m_axis
+  // registers do. A clock gate would time tvalid against its own early clock,
+  // which the ingress budget cannot carry at 800 ps.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_data <= s_axis_tdata;
+      port_user <= s_axis_tuser;
+      port_last <= s_axis_tlast;
+    end
   end
 
   // Beat counting and framing

@@ -209,26 +209,22 @@ module gce_top_packer
   // Output registers
   // During the core reset the stage gives zero data, which the skid and
   // output registers take before the reset ends.
-  logic output_clk;
-
-  gce_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (skid_valid) begin
-      m_axis_tdata <= skid_data;
-      m_axis_tkeep <= skid_keep;
-      m_axis_tuser <= skid_user;
-      m_axis_tlast <= skid_last;
-    end else begin
-      m_axis_tdata <= beat_data;
-      m_axis_tkeep <= beat_keep;
-      m_axis_tuser <= stage_user;
-      m_axis_tlast <= stage_last;
+  // The registers hold through a mux on the free-running clock. A clock gate
+  // would time tready against its own clock, which arrives about 170 ps ahead
+  // of these flops, and the egress budget cannot carry that at 800 ps.
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      if (skid_valid) begin
+        m_axis_tdata <= skid_data;
+        m_axis_tkeep <= skid_keep;
+        m_axis_tuser <= skid_user;
+        m_axis_tlast <= skid_last;
+      end else begin
+        m_axis_tdata <= beat_data;
+        m_axis_tkeep <= beat_keep;
+        m_axis_tuser <= stage_user;
+        m_axis_tlast <= stage_last;
+      end
     end
   end
 
