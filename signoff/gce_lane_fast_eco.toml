@@ -71,4 +71,4 @@ reason = "the scan chains are stitched by location after global placement"
 
 # The workload runs the bench at this grade's period
 [power]
-workload = "test=workload +period_ns=0.8"
+workload = "test=workload,cases=cases +period_ns=0.8"

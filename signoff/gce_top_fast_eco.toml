@@ -89,7 +89,7 @@ reason = "every read answers OKAY, also at an address that names no register"
 # its net that it covers, at three points along each (flow/top/feed_points.py on the final DEF).
 [power]
 # The workload runs the bench at this grade's period
-workload = "test=workload +period_ns=0.8"
+workload = "test=workload,cases=cases +period_ns=0.8"
 sources.VDD = [
     ["M9", 29.331, 19.000],
     ["M9", 29.331, 25.000],

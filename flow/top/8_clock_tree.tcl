@@ -392,6 +392,7 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 # Shift mode is signed off for hold as well, so the scan enable is left free and repair sees the chains too
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [get_ports $port_hold_inputs]
 
 estimate_parasitics -placement
 report_clock_skew

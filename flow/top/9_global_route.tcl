@@ -8,6 +8,7 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 # Scan enable free, as in the clock tree stage, so hold repair keeps covering the chains
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [get_ports $port_hold_inputs]
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
 foreach net [get_nets -quiet {scan_en_tree_0_*}] {

@@ -112,6 +112,11 @@ set clock_max_slew 50
 # lanes' outputs, so it aims only a little above what sign-off needs.
 set setup_margin 10
 set hold_margin 6
+# Flat timing counts the port budgets from the mean clock arrival over every register, the lanes'
+# included, which stands up to 55 ps ahead of the top's own mean at FF. Hold repair therefore
+# takes the minimum delay of the clk data inputs this much lower than sign-off does.
+set port_hold_margin 30
+set port_hold_inputs {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready scan_in[*]}
 
 # Routing
 # Clock wires keep to M4 and above, near the M5 that the tree is priced as.
