@@ -8,6 +8,10 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
+# The change is built from LVT cells, and repair keeps it so: it may neither swap the new
+# cells to RVT or SLVT nor add buffers of those flavours.
+set other_vts [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+set_dont_use $other_vts
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 set block [ord::get_db_block]
@@ -106,6 +110,7 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
+unset_dont_use $other_vts
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
