@@ -210,13 +210,14 @@ prerequisites:
 	scripts/prerequisites.sh $(TOOL_COMMANDS)
 
 # Release: every level to GDS, the late change on it, the sign-off command on the
-# lane and then the top, before and after the change, then our own checks. The
-# release bars fail a run on any open item, and on figures more than 2% away from
-# runs/signoff.csv, which whole runs with --record write beforehand.
+# lane and then the top, before and after the change, at both speed grades, then
+# our own checks. The release bars fail a run on any open item, and on figures more
+# than 2% away from runs/signoff.csv, which whole runs with --record write beforehand.
+# Each top names its lane run, so a lane runs ahead of its tops.
 SIGNOFF_CORES := 6
 SIGNOFF_RUN := signoff run --release -j $(SIGNOFF_CORES)
 # Each run is a target of its own, so that 'make -k signoff' gives every verdict.
-SIGNOFF_CONFIGS := gce_lane gce_top gce_lane_eco gce_top_eco
+SIGNOFF_CONFIGS := gce_lane gce_lane_fast gce_top gce_top_fast gce_lane_eco gce_lane_fast_eco gce_top_eco gce_top_fast_eco
 .PHONY: $(SIGNOFF_CONFIGS:%=signoff-%)
 signoff: prerequisites $(SIGNOFF_CONFIGS:%=signoff-%)
 	$(MAKE) check-all

@@ -3,7 +3,8 @@ bannu-gce integration notes
 ============================
 
 bannu-gce is handed over as one hard block, ``gce_top``, of 583.092 x
-199.260 um. It contains eight placements of the hardened lane ``gce_lane``
+199.260 um, in two speed grades on one layout: 1.06 GHz (``clk`` 943 ps) and
+1.25 GHz (``clk`` 800 ps). It contains eight placements of the hardened lane ``gce_lane``
 (135.54 x 67.77 um) in two rows of four, with the top logic in a spine
 between them. The NIC sees only the top's ports. The lane's views are handed
 over as well, because flat timing of the block reads them. What is seen at
@@ -44,16 +45,16 @@ gather the two folders of one design only.
    * - SPEF, SS, TT and FF
      - ``gce_lane_ss.spef``, ``gce_lane_tt.spef``, ``gce_lane_ff.spef``
      - ``gce_top_ss.spef``, ``gce_top_tt.spef``, ``gce_top_ff.spef``
-   * - SDC, functional and shift mode
-     - ``gce_lane_func.sdc``, ``gce_lane_shift.sdc``
-     - ``gce_top_func.sdc``, ``gce_top_shift.sdc``
+   * - SDC, functional mode at 1.06 GHz and at 1.25 GHz, and shift mode
+     - ``gce_lane_func.sdc``, ``gce_lane_func_fast.sdc``, ``gce_lane_shift.sdc``
+     - ``gce_top_func.sdc``, ``gce_top_func_fast.sdc``, ``gce_top_shift.sdc``
    * - signal pins in order
      - ``gce_lane_pins.csv``
      - ``gce_top_pins.csv``
-   * - flat timing reports, both modes at SS and FF
+   * - flat timing reports, both modes at SS and FF, at each grade
      -
-     - ``timing/func_ss.*.rpt``, ``timing/func_ff.*.rpt``,
-       ``timing/shift_ss.*.rpt``, ``timing/shift_ff.*.rpt``
+     - ``timing/standard/*.rpt`` (943 ps) and ``timing/fast/*.rpt`` (800 ps),
+       each with ``func_ss``, ``func_ff``, ``shift_ss`` and ``shift_ff``
    * - file list
      - ``MANIFEST.txt``
      - ``MANIFEST.txt``
@@ -63,7 +64,8 @@ with its extracted parasitics and without an input driving cell. The SRAM
 macros inside the lane have one typical Liberty view only (see *Estimates*).
 Each SDC holds one mode's constraints as written from the routed block, with
 propagated clocks and every port delay referred to the clock pin nearest the
-mean clock arrival (see *Port budgets*).
+mean clock arrival (see *Port budgets*). The two functional SDCs differ in
+their periods alone, and shift mode is the same at both grades.
 
 The pin lists are read from the final DEF. They have one row for each signal
 pin with its edge, its place in the order along that edge, its direction and
@@ -74,9 +76,11 @@ are not listed. A line of the DEF's pin section that is not recognized stops
 the hand-off.
 
 The timing reports are those of flat timing across both levels, the top with
-its eight lanes and their parasitics. ``make check-flat-timing`` writes them
-for the frozen design and ``make check-flat-timing-eco`` for the changed one,
-and these must run before the hand-off, which only collects their reports.
+its eight lanes and their parasitics. ``make check-flat-timing-standard`` and
+``make check-flat-timing-fast`` write them for the frozen design at each
+grade, and ``make check-flat-timing-eco-standard`` and
+``make check-flat-timing-eco-fast`` for the changed one. These must run
+before the hand-off, which only collects their reports.
 The hand-off stops when a mode or corner has no report, or when the reports
 are older than the netlists that they timed.
 
@@ -85,7 +89,7 @@ and SHA-256, and ``build/handoff/MANIFEST.txt`` lists every file of the four
 folders, their manifests included. A missing input always stops the hand-off.
 
 The late change leaves the top's layout as it was. ``top_eco`` therefore takes
-its LEF, netlist and both SDCs from the frozen top, and its GDS, Liberty and
+its LEF, netlist and SDCs from the frozen top, and its GDS, Liberty and
 SPEF from the top with the changed lane merged in and timed with the changed
 lane's views. The changed lane's LEF and pin list equal the frozen lane's,
 because the change kept the outline, the pins and the macro placement.
@@ -143,9 +147,9 @@ between lanes are 11.34 um and hold no cells.
 Clocks
 ======
 
-``clk`` (943 ps) enters at the centre of the south edge and clocks the lanes
-and all top logic except the CSR block. ``clk_ctl`` (1,886 ps) enters on the
-west edge and clocks only the CSR block and the AXI4-Lite interface. The NIC
+``clk`` (943 ps, or 800 ps at 1.25 GHz) enters at the centre of the south
+edge and clocks the lanes and all top logic except the CSR block. ``clk_ctl``
+(1,886 ps, or 1,600 ps) enters on the west edge and clocks only the CSR block and the AXI4-Lite interface. The NIC
 must derive ``clk_ctl`` from ``clk`` by dividing by two with their rising
 edges aligned at the block's pins, because every crossing between the two is a
 plain timed path with no synchronizer. There are no asynchronous clocks.
@@ -160,13 +164,14 @@ latency at those registers. In the top's routed layout of commit 46fe63f the
 registers and the lanes are balanced to 498 ps at SS, and the ``clk_ctl``
 registers are padded to within 7 ps of it (run record of the top's first
 route). Inside the block the lanes' port budgets count in the same way. The
-lane takes 40% of the period (377.2 ps) on its side of the pin and the top 60%
-(565.8 ps), and the lane's sign-off run measures a mean arrival of 193 ps at
-SS at the lane's own registers.
+lane takes 40% of the period on its side of the pin and the top 60% (377.2 and
+565.8 ps at 943 ps, 320 and 480 ps at 800 ps).
 
 The table gives the largest input or output delay of every port group. In
-functional mode ``clk`` has a period of 943 ps and ``clk_ctl`` 1,886 ps, and in
-shift mode both run at 5,000 ps. Every minimum delay is 0. ``scan_en`` is held
+functional mode ``clk`` has a period of 943 ps and ``clk_ctl`` 1,886 ps at
+1.06 GHz, and 800 ps and 1,600 ps at 1.25 GHz. In shift mode both run at
+5,000 ps at either grade. The neighbours' delays (380, 425 and 850 ps) are the
+same at both grades. Those given as a share follow the period. Every minimum delay is 0. ``scan_en`` is held
 at 0 in functional mode and at 1 in shift mode, so it has no delay, and
 neither do the clocks.
 
@@ -183,13 +188,13 @@ neither do the clocks.
      - every input except ``clk`` and ``scan_en``
      - in
      - ``clk``
-     - 565.8 ps
+     - 60%: 565.8 ps, or 480 ps
      - 3,000 ps
    * - lane
      - every output
      - out
      - ``clk``
-     - 565.8 ps
+     - 60%: 565.8 ps, or 480 ps
      - 3,000 ps
    * - top
      - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
@@ -233,21 +238,21 @@ neither do the clocks.
      - ``scan_in``
      - in
      - ``clk``
-     - 377 ps
+     - 40%: 377.2 ps, or 320 ps
      - 2,000 ps
    * - top
      - ``scan_out``
      - out
      - ``clk``
-     - 377 ps
+     - 40%: 377.2 ps, or 320 ps
      - 2,000 ps
    * - top
      - ``rst_n``
      - in
      - ``clk``
-     - at most 943 ps from the pin to the synchronizer, whatever the clock
-       latency, with no hold check
-     - as in functional mode
+     - at most one period (943 ps, or 800 ps) from the pin to the
+       synchronizer, whatever the clock latency, with no hold check
+     - at most 5,000 ps, with no hold check
 
 Power
 =====

@@ -29,7 +29,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 flat_patterns = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(1)/$(mode)_$(corner)*.rpt))
 
-# $(call gather_flat_reports,report folder,set folder,check target,netlists)
+# $(call gather_flat_reports,report folder,destination folder,check target,netlists)
 define gather_flat_reports
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    ls $(1)/$${mode}_$${corner}*.rpt > /dev/null 2>&1 || \
@@ -37,16 +37,16 @@ define gather_flat_reports
 	done; done
 	@stale=$$(find $(1) -maxdepth 1 -name '*.rpt' \( $(foreach netlist,$(4),! -newer $(netlist) -o) -false \)); \
 	if [ -n "$$stale" ]; then echo "handoff: reports in $(1) are older than $(4), run make $(3)"; exit 1; fi
-	rm -rf $(2)/timing
-	mkdir -p $(2)/timing
-	cp $(call flat_patterns,$(1)) $(2)/timing/
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(call flat_patterns,$(1)) $(2)/
 endef
 
 # Lane
 LANE_VIEW_NAMES := gce_lane.lef gce_lane.v gce_lane_shift.sdc $(LANE_CORNERS:%=gce_lane_%.lib) \
     $(LANE_CORNERS:%=gce_lane_%.spef)
 LANE_SET_FILES := $(LANE_VIEW_NAMES:%=$(LANE_SET)/%) $(LANE_SET)/gce_lane.gds $(LANE_SET)/gce_lane_func.sdc \
-    $(LANE_SET)/gce_lane_pins.csv $(LANE_SET)/gce_lane.def $(LANE_SET)/gce_lane.odb
+    $(LANE_SET)/gce_lane_func_fast.sdc $(LANE_SET)/gce_lane_pins.csv $(LANE_SET)/gce_lane.def $(LANE_SET)/gce_lane.odb
 
 $(LANE_VIEW_NAMES:%=$(LANE_SET)/%): $(LANE_SET)/%: $(LANE)/views/%
 	$(copy_view)
@@ -58,6 +58,8 @@ $(LANE_SET)/gce_lane.odb: $(LANE)/final.odb
 	$(copy_view)
 $(LANE_SET)/gce_lane_func.sdc: $(LANE)/views/gce_lane.sdc
 	$(copy_view)
+$(LANE_SET)/gce_lane_func_fast.sdc: $(LANE)/views/gce_lane_fast.sdc
+	$(copy_view)
 $(LANE_SET)/gce_lane_pins.csv: $(LANE)/final.def scripts/pin_order.py
 	$(pin_order)
 
@@ -68,7 +70,7 @@ $(LANE_SET)/MANIFEST.txt: $(LANE_SET_FILES) scripts/manifest.py
 TOP_VIEW_NAMES := gce_top.lef gce_top.v gce_top_shift.sdc $(TOP_CORNERS:%=gce_top_%.lib) \
     $(TOP_CORNERS:%=gce_top_%.spef)
 TOP_SET_FILES := $(TOP_VIEW_NAMES:%=$(TOP_SET)/%) $(TOP_SET)/gce_top.gds $(TOP_SET)/gce_top_func.sdc \
-    $(TOP_SET)/gce_top_pins.csv $(TOP_SET)/gce_top.def $(TOP_SET)/gce_top.odb
+    $(TOP_SET)/gce_top_func_fast.sdc $(TOP_SET)/gce_top_pins.csv $(TOP_SET)/gce_top.def $(TOP_SET)/gce_top.odb
 
 $(TOP_VIEW_NAMES:%=$(TOP_SET)/%): $(TOP_SET)/%: $(TOP)/views/%
 	$(copy_view)
@@ -80,17 +82,20 @@ $(TOP_SET)/gce_top.odb: $(TOP)/final.odb
 	$(copy_view)
 $(TOP_SET)/gce_top_func.sdc: $(TOP)/views/gce_top.sdc
 	$(copy_view)
+$(TOP_SET)/gce_top_func_fast.sdc: $(TOP)/views/gce_top_fast.sdc
+	$(copy_view)
 $(TOP_SET)/gce_top_pins.csv: $(TOP)/final.def scripts/pin_order.py
 	$(pin_order)
 
-$(TOP_SET)/MANIFEST.txt: $(TOP_SET_FILES) $(TOP)/final.v $(LANE)/final.v $(wildcard $(CHECKS)/flat/*.rpt) \
-        scripts/manifest.py
-	$(call gather_flat_reports,$(CHECKS)/flat,$(TOP_SET),check-flat-timing,$(TOP)/final.v $(LANE)/final.v)
-	python3 scripts/manifest.py $@ $(TOP_SET_FILES) $(TOP_SET)/timing/*.rpt
+$(TOP_SET)/MANIFEST.txt: $(TOP_SET_FILES) $(TOP)/final.v $(LANE)/final.v $(wildcard $(CHECKS)/flat_standard/*.rpt) \
+        $(wildcard $(CHECKS)/flat_fast/*.rpt) scripts/manifest.py
+	$(call gather_flat_reports,$(CHECKS)/flat_standard,$(TOP_SET)/timing/standard,check-flat-timing-standard,$(TOP)/final.v $(LANE)/final.v)
+	$(call gather_flat_reports,$(CHECKS)/flat_fast,$(TOP_SET)/timing/fast,check-flat-timing-fast,$(TOP)/final.v $(LANE)/final.v)
+	python3 scripts/manifest.py $@ $(TOP_SET_FILES) $(TOP_SET)/timing/*/*.rpt
 
 # Lane after the change
 ECO_LANE_SET_FILES := $(LANE_VIEW_NAMES:%=$(ECO_LANE_SET)/%) $(ECO_LANE_SET)/gce_lane.gds \
-    $(ECO_LANE_SET)/gce_lane_func.sdc $(ECO_LANE_SET)/gce_lane_pins.csv $(ECO_LANE_SET)/gce_lane.def \
+    $(ECO_LANE_SET)/gce_lane_func.sdc $(ECO_LANE_SET)/gce_lane_func_fast.sdc $(ECO_LANE_SET)/gce_lane_pins.csv $(ECO_LANE_SET)/gce_lane.def \
     $(ECO_LANE_SET)/gce_lane.odb
 
 $(LANE_VIEW_NAMES:%=$(ECO_LANE_SET)/%): $(ECO_LANE_SET)/%: $(ECO_LANE)/views/%
@@ -102,6 +107,8 @@ $(ECO_LANE_SET)/gce_lane.def: $(ECO_LANE)/final.def
 $(ECO_LANE_SET)/gce_lane.odb: $(ECO_LANE)/final.odb
 	$(copy_view)
 $(ECO_LANE_SET)/gce_lane_func.sdc: $(ECO_LANE)/views/gce_lane.sdc
+	$(copy_view)
+$(ECO_LANE_SET)/gce_lane_func_fast.sdc: $(ECO_LANE)/views/gce_lane_fast.sdc
 	$(copy_view)
 $(ECO_LANE_SET)/gce_lane_pins.csv: $(ECO_LANE)/final.def scripts/pin_order.py
 	$(pin_order)
@@ -115,7 +122,8 @@ $(ECO_LANE_SET)/MANIFEST.txt: $(ECO_LANE_SET_FILES) scripts/manifest.py
 ECO_TOP_TIMED_NAMES := $(TOP_CORNERS:%=gce_top_%.lib) $(TOP_CORNERS:%=gce_top_%.spef)
 ECO_TOP_FROZEN_NAMES := gce_top.lef gce_top_shift.sdc
 ECO_TOP_SET_FILES := $(ECO_TOP_TIMED_NAMES:%=$(ECO_TOP_SET)/%) $(ECO_TOP_FROZEN_NAMES:%=$(ECO_TOP_SET)/%) \
-    $(ECO_TOP_SET)/gce_top.v $(ECO_TOP_SET)/gce_top.gds $(ECO_TOP_SET)/gce_top_func.sdc $(ECO_TOP_SET)/gce_top_pins.csv \
+    $(ECO_TOP_SET)/gce_top.v $(ECO_TOP_SET)/gce_top.gds $(ECO_TOP_SET)/gce_top_func.sdc $(ECO_TOP_SET)/gce_top_func_fast.sdc \
+    $(ECO_TOP_SET)/gce_top_pins.csv \
     $(ECO_TOP_SET)/gce_top.def $(ECO_TOP_SET)/gce_top.odb
 
 $(ECO_TOP_TIMED_NAMES:%=$(ECO_TOP_SET)/%): $(ECO_TOP_SET)/%: $(ECO_TOP)/views/%
@@ -123,6 +131,8 @@ $(ECO_TOP_TIMED_NAMES:%=$(ECO_TOP_SET)/%): $(ECO_TOP_SET)/%: $(ECO_TOP)/views/%
 $(ECO_TOP_FROZEN_NAMES:%=$(ECO_TOP_SET)/%): $(ECO_TOP_SET)/%: $(TOP)/views/%
 	$(copy_view)
 $(ECO_TOP_SET)/gce_top_func.sdc: $(TOP)/views/gce_top.sdc
+	$(copy_view)
+$(ECO_TOP_SET)/gce_top_func_fast.sdc: $(TOP)/views/gce_top_fast.sdc
 	$(copy_view)
 $(ECO_TOP_SET)/gce_top.v: $(ECO_TOP)/final.v
 	$(copy_view)
@@ -136,15 +146,16 @@ $(ECO_TOP_SET)/gce_top_pins.csv: $(ECO_TOP)/final.def scripts/pin_order.py
 	$(pin_order)
 
 $(ECO_TOP_SET)/MANIFEST.txt: $(ECO_TOP_SET_FILES) $(ECO_TOP)/final.v $(ECO_LANE)/final.v \
-        $(wildcard $(CHECKS)/flat_eco/*.rpt) scripts/manifest.py
-	$(call gather_flat_reports,$(CHECKS)/flat_eco,$(ECO_TOP_SET),check-flat-timing-eco,$(ECO_TOP)/final.v $(ECO_LANE)/final.v)
-	python3 scripts/manifest.py $@ $(ECO_TOP_SET_FILES) $(ECO_TOP_SET)/timing/*.rpt
+        $(wildcard $(CHECKS)/flat_eco_standard/*.rpt) $(wildcard $(CHECKS)/flat_eco_fast/*.rpt) scripts/manifest.py
+	$(call gather_flat_reports,$(CHECKS)/flat_eco_standard,$(ECO_TOP_SET)/timing/standard,check-flat-timing-eco-standard,$(ECO_TOP)/final.v $(ECO_LANE)/final.v)
+	$(call gather_flat_reports,$(CHECKS)/flat_eco_fast,$(ECO_TOP_SET)/timing/fast,check-flat-timing-eco-fast,$(ECO_TOP)/final.v $(ECO_LANE)/final.v)
+	python3 scripts/manifest.py $@ $(ECO_TOP_SET_FILES) $(ECO_TOP_SET)/timing/*/*.rpt
 
 # Every file of the four sets, their own manifests included
 $(HANDOFF)/MANIFEST.txt: $(LANE_SET)/MANIFEST.txt $(TOP_SET)/MANIFEST.txt $(ECO_LANE_SET)/MANIFEST.txt \
         $(ECO_TOP_SET)/MANIFEST.txt
-	python3 scripts/manifest.py $@ $(LANE_SET_FILES) $(TOP_SET_FILES) $(TOP_SET)/timing/*.rpt $(ECO_LANE_SET_FILES) \
-	    $(ECO_TOP_SET_FILES) $(ECO_TOP_SET)/timing/*.rpt $^
+	python3 scripts/manifest.py $@ $(LANE_SET_FILES) $(TOP_SET_FILES) $(TOP_SET)/timing/*/*.rpt $(ECO_LANE_SET_FILES) \
+	    $(ECO_TOP_SET_FILES) $(ECO_TOP_SET)/timing/*/*.rpt $^
 
 clean-handoff:
 	rm -rf $(HANDOFF)
