@@ -214,7 +214,7 @@ prerequisites:
 # our own checks. The release bars fail a run on any open item, and on figures more
 # than 2% away from runs/signoff.csv, which whole runs with --record write beforehand.
 # Each top names its lane run, so a lane runs ahead of its tops.
-SIGNOFF_CORES := 6
+SIGNOFF_CORES := 10
 SIGNOFF_RUN := signoff run --release -j $(SIGNOFF_CORES)
 # Each run is a target of its own, so that 'make -k signoff' gives every verdict.
 SIGNOFF_CONFIGS := gce_lane gce_lane_fast gce_top gce_top_fast gce_lane_eco gce_lane_fast_eco gce_top_eco gce_top_fast_eco
