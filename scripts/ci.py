@@ -23,7 +23,9 @@ STEPS = [
     ("lane views and top synthesis", "make lane-views top-synth"),
     ("top early sign-off", "signoff run signoff/gce_top.toml --early build/top/synth.v -j 8 --out build/signoff/ci_top_early"),
     ("top early sign-off at 1.25 GHz", "signoff run signoff/gce_top_fast.toml --early build/top/synth.v -j 8 --out build/signoff/ci_top_fast_early"),
-    ("configurations after the late change at 1.25 GHz against the lock", "signoff run signoff/gce_lane_fast_eco.toml --only lock -j 8 --out build/signoff/ci_lane_fast_eco_lock && signoff run signoff/gce_top_fast_eco.toml --only lock -j 8 --out build/signoff/ci_top_fast_eco_lock"),
+    # The lock check compares only where the locked copies lie beside the checkout; in a fresh clone it
+    # is not applicable, so the design check gives each run something to judge.
+    ("configurations after the late change at 1.25 GHz: lock and design", "signoff run signoff/gce_lane_fast_eco.toml --only lock,design -j 8 --out build/signoff/ci_lane_fast_eco_lock && signoff run signoff/gce_top_fast_eco.toml --only lock,design -j 8 --out build/signoff/ci_top_fast_eco_lock"),
 ]
 
 
