@@ -195,6 +195,178 @@ the fill and drain rates, the lane outline and a row of four lanes, pin
 density on the lane edge and the south edge, spine routing demand, AXI4-Lite
 slack and the IR split.
 
+Review of the 1.25 GHz plan
+===========================
+
+Before the layouts were closed at 800 ps, one reviewer who had no part in the
+plan read it with the requirements, the draft limits of the grade and the
+released project, and hunted what breaks when the period falls from 943 ps to
+800 ps while outline, pins, macro placement and port delays stay. The rows
+keep that review's own numbers. The RTL change that followed (the port
+registers and the scan order) had a second reviewer of its own, whose
+findings are the rows P1 to P8. The results are those of the whole sign-off
+runs with ``--record`` of all eight configurations on the layouts built at
+cccd79b and of ``make check-all`` on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 24 14 16
+
+   * - no.
+     - failing case
+     - severity
+     - outcome
+     - covered by
+     - result
+   * - 13
+     - ``m_axis_tready`` drives the enable of ``u_packer.u_output_gate``,
+       whose clock arrives about 170 ps before its registers'. That leaves
+       186 ps from pin to gate at 943 ps and about -96 ps at 800 ps.
+       ``s_axis_tvalid`` into the ingress port gate is the same with 45 ps
+       more. Neither Vt nor sizing can recover it.
+     - serious
+     - Fixed in the top's RTL. Both port registers load through a hold mux
+       on the free-running clock, and their gates are gone. FF hold at the
+       ``s_axis`` port register was checked again.
+     - ``gce_top_fast`` sign-off ``slack`` (setup, hold, gating); first
+       800 ps placement
+     - pass: ``gce_top_fast`` SIGNOFF PASS, worst setup +10.2 ps (``m_axis_tready`` to ``m_axis_tdata[96]``), hold +8.7 ps at FF; flat hold +9.2 ps at FF
+   * - 14
+     - The macros' Liberty power is clock-pin energy and rises with the clock,
+       on top of the limits' 4 and 3 mW. The lane's 40.6 mW at 943 ps becomes
+       about 44.4 mW at 800 ps, and its VSS drop about 1.01%, over the 1%
+       share.
+     - serious
+     - Fixed in the limits. The fast grade splits each rail's 3% as 1.2% in
+       the lane and 1.8% at the top. The 1.06 GHz grade keeps 1% and 2%.
+     - ``ir`` of ``gce_lane_fast`` and ``gce_top_fast``, and the sum of both
+       levels per rail
+     - pass: lane 0.97 / 1.03%, top 1.15 / 1.25% (VDD / VSS); VSS sums to 2.28%
+   * - 15
+     - The late change puts a gate in series on 81 D pins of the frozen lane
+       and may not touch the frozen cells. ``count_bin[1][6]`` was +38.5 ps
+       after the change at 943 ps, so about -89 ps before repair at 800 ps.
+     - serious
+     - Fixed. The frozen lane keeps slack in hand on those endpoints
+       (``flow/eco/0_margin.tcl`` reports it), the change's gates are LVT,
+       and its stage fails on negative slack after extraction.
+     - ``gce_lane_fast_eco`` sign-off ``slack``; the change's stage log
+     - pass: +61.3 ps in hand on the 81 endpoints, the stage +29.0 ps after extraction, ``gce_lane_fast_eco`` SIGNOFF PASS at +41.8 ps, 166 LVT cells added
+   * - 16
+     - Budgets that 1.0 wrote as ps derived from 943 ps make the grades
+       differ in more than the period. The lane's port budget of 0.5658 ns
+       fails ``sdc`` on every lane port once the SDC gives 480 ps, the scan
+       ports keep 377 ps (47% of 800 ps) and the ``rst_n`` bound stays 943 ps.
+     - serious
+     - Fixed. The lane port budget and the scan ports' functional budget are
+       shares of the period in the SDCs and in the sign-off configurations,
+       and the ``rst_n`` bound is one core period. Both grades take their
+       periods from one file.
+     - ``sdc`` and ``constrained`` of all eight configurations
+     - pass: ``sdc`` and ``constrained`` pass in all eight whole runs
+   * - 17
+     - The top's ``levels`` check and the lanes' power take whichever lane
+       run finished last, so ``gce_top_fast`` could pass ``levels`` on the
+       943 ps lane run and count lanes at 40.6 mW instead of about 44.4 mW.
+     - serious
+     - Fixed. Each top configuration names the lane run of its own grade
+       and design under ``[[macro]] report``.
+     - ``levels`` of the four top configurations
+     - pass: each top's ``levels`` reads its own lane run (``gce_lane``, ``gce_lane_fast``, ``gce_lane_eco``, ``gce_lane_fast_eco``), all PASS
+   * - minor
+     - The +265 ps ``clk_ctl`` path is the ``u_reset_sync`` crossing, about
+       +122 ps at 800 ps. The lane's worst path after the tree is the
+       first-pass adder, about -102 ps at 800 ps. ``EGRESS_ROWS`` follows the
+       egress loop, and a stage between a record's write and its first send
+       costs 5 records with 4 spare. ``runs/signoff.csv`` must be recorded
+       again for the 943 ps configurations. The SLVT libraries must be
+       loaded in every session that times or edits the netlist. ``s_axis``
+       has about 363 ps after uncertainty and setup.
+     - minor
+     - No merge or egress stage was added, so the loop stays at 31 cycles
+       and the queue at 416 records. The lane closed by Vt and sizing. Every
+       configuration was recorded again. The SLVT libraries are loaded in
+       every layout, view, change and check session.
+     - ``slack`` of ``gce_lane_fast``; ``histogram-loop``; ``record``
+     - pass: loop 31 cycles, ``gce_lane_fast`` setup +41.7 ps, all eight configurations recorded
+   * - P1
+     - The specification, the interface and the integration notes still gave
+       the chain order ``u_lane0`` to ``u_lane7``, so a tester reading the
+       first 666 bits of chain 0 as ``u_lane7``'s would take ``u_lane4``'s.
+     - serious
+     - Fixed. All three documents give the order ``u_lane0`` to ``u_lane3``,
+       then ``u_lane7`` to ``u_lane4``. Chain lengths did not change.
+     - ``scan-shift`` on the routed netlists (8 of 8 chains)
+     - pass: 8 of 8 top chains and 4 of 4 lane chains, 0 flops on no chain
+   * - P2
+     - The hold mux joins the enable and the data at one D pin, so the hold
+       buffers that the port margin puts after the mux delay the enable too.
+       On the layout with the margin the reviewer's timing gave +12.4 ps on
+       ``s_axis_tvalid`` to ``port_last`` and +8.0 ps on ``m_axis_tready`` to
+       ``m_axis_tdata[96]`` at SS.
+     - serious
+     - Kept, with thin margins. Loading the ``s_axis`` port register on every
+       edge, as proposed, gave a worse placement and clock tree and did not
+       route (*Speed grade 1.25 GHz: closing at 800 ps*).
+     - ``gce_top_fast`` sign-off ``slack``; ``flat-timing-fast``
+     - open, thin: +10.2 ps at SS on ``m_axis_tready`` to ``m_axis_tdata[96]`` in ``gce_top_fast``; flat ``func`` setup +33.3 ps
+   * - P3
+     - No record in ``runs/`` of the placed 800 ps run that gave the RTL
+       change its reason, and no rows for findings 13 to 17.
+     - serious (process)
+     - Fixed by the run record *Speed grade 1.25 GHz: closing at 800 ps* and
+       this table.
+     - this document
+     - done
+   * - P4
+     - A mutant on the hold mux's ``accept`` that loads the port register on
+       every edge changes no output, so the testbench cannot catch it if the
+       sign-off command draws it.
+     - minor
+     - None. Such a survivor would be listed with the others.
+     - ``mutants`` of ``gce_top``
+     - not drawn: the two survivors of both top grades are the two of 1.0, proved to change no output; 93.3%
+   * - P5
+     - The 291 ``m_axis`` output flops are now clocked on every edge, where
+       the gate used to close only under back-pressure.
+     - minor
+     - None needed. The reviewer's estimate is 0.2 to 0.5 mW against 345 mW.
+     - ``power`` of the top configurations
+     - the top's own cells 21.2 mW at 943 ps against 21.0 mW in 1.0 (346.4 mW with the lanes against 345.5 mW)
+   * - P6
+     - Uncommitted pictures and flow edits stood in the working tree during
+       the review.
+     - minor
+     - Each was committed with the run that made it.
+     - none
+     - done
+   * - P7
+     - In ``gce_top`` the link ``chain[k]`` no longer follows lane ``k``.
+     - none
+     - A comment at the chain declaration says so.
+     - none
+     - done
+   * - P8
+     - A design that read ``port_user`` outside ``port_valid`` would pass all
+       twelve bench runs, so the testbench does not hold the rule that the
+       port register is read only under ``port_valid``.
+     - minor
+     - Open. The testbench is locked for this release; the hold mux keeps
+       the register from changing outside an accepted beat.
+     - none
+     - open
+
+The second reviewer also checked and found sound: equality with ``scan_en``
+at 0 (the lane order cannot be seen in the RTL, because the lanes tie their
+``scan_out`` low there), reset (the output registers still take the zeroed
+stage before the core reset ends, and ``accept`` is low during reset), the
+AXI-Stream hold rule (``output_load`` is low exactly while ``m_axis_tvalid``
+is high and ``m_axis_tready`` low), X propagation, scan shift on the routed
+netlist (8 of 8 chains, unchanged lengths and polarity), scan-path timing
+(``scan_out[0]`` from ``u_lane4`` at +172.7 ps, where the path from
+``u_lane7`` was the top's worst at 1.0), that no script names the removed
+gates, and port-register skew (17.5 ps against 40 ps).
+
 Covering runs
 =============
 

@@ -268,24 +268,44 @@ supply at those points, because the 3% per rail is spent inside the block.
    :header-rows: 1
 
    * - level
-     - share of the 3% per rail
-     - at 0.7 V
+     - share of the 3% per rail at 1.06 GHz
+     - at 1.25 GHz
      - measured from
    * - top
-     - 2%
-     - 14.0 mV
+     - 2% (14.0 mV at 0.7 V)
+     - 1.8% (12.6 mV)
      - the M9 feed points down to the lane pins
    * - lane
-     - 1%
-     - 7.0 mV
+     - 1% (7.0 mV)
+     - 1.2% (8.4 mV)
      - the lane's M6 supply pins down
 
 The analysis counts 4 mW for each fakeram_256x64 and 3 mW for each
-fakeregfile_128x64, or 19 mW for the five macros of a lane. The lane's
-sign-off run gives 40.6 mW for the workload and a drop of 6.46 mV (0.92%).
-The drop is read at the typical corner (0.7 V). The top's whole sign-off run
-at 46fe63f gives 345.5 mW and a drop of 7.37 mV (1.05%) on VDD and 8.02 mV
-(1.15%) on VSS.
+fakeregfile_128x64, or 19 mW for the five macros of a lane, and reads the
+drop at the typical corner (0.7 V). The whole sign-off runs of the layouts
+built at cccd79b give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.06 GHz
+     - 1.25 GHz
+   * - lane, workload power
+     - 40.7 mW
+     - 44.4 mW
+   * - lane, drop VDD / VSS
+     - 0.87 / 0.92%
+     - 0.97 / 1.03%
+   * - top with eight lanes, workload power
+     - 346.4 mW
+     - 380.2 mW
+   * - top, drop VDD / VSS
+     - 1.06 / 1.15%
+     - 1.15 / 1.25%
+   * - both levels, worst rail (VSS)
+     - 2.07%
+     - 2.28%
 
 Resets
 ======
@@ -353,11 +373,13 @@ These figures rest on estimates and must be treated as such.
 * Timing through the SRAM macros, whose views are abstract and typical only.
   Sign-off derates them by 10% each way. The lane's worst setup path starts at
   the residual read data register.
-* The lane's power, of which the macros take 36.8 mW of 40.6 mW by their
-  Liberty power, and the IR drop, which counts the macros at the assumed 4 mW
+* The lane's power, of which the macros take 36.8 mW of 40.7 mW at 1.06 GHz
+  and 39.9 mW of 44.4 mW at 1.25 GHz by their Liberty power, and the IR drop, which counts the macros at the assumed 4 mW
   and 3 mW.
 * The NIC's supply, which the M9 feed points on a 50 um grid stand for.
 
-Both levels are signed off at commit 46fe63f: each whole sign-off run ends
-in SIGNOFF PASS, and the flat timing of the top with its eight lanes passes
-(*Top: sign-off*).
+Both levels were signed off at 943 ps at commit 46fe63f (*Top: sign-off*).
+The layouts built at cccd79b, closed at 800 ps, pass all eight whole sign-off
+runs, both grades before and after the late change, and the flat timing of
+the top with its eight lanes passes at both grades (*Speed grade 1.25 GHz:
+closing at 800 ps*).

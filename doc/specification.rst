@@ -594,11 +594,11 @@ Clocks and resets
      - enters
      - clocks
    * - ``clk``
-     - 943 ps
+     - 943 ps, or 800 ps at 1.25 GHz
      - centre of the south edge, between the two streams
      - lanes and all top logic but the CSR block
    * - ``clk_ctl``
-     - 1,886 ps
+     - 1,886 ps, or 1,600 ps at 1.25 GHz
      - west edge
      - CSR block and AXI4-Lite interface
 
@@ -700,7 +700,7 @@ Modes and scan
      - clocks
    * - ``func``
      - 0
-     - ``clk`` 943 ps, ``clk_ctl`` 1,886 ps
+     - ``clk`` 943 ps, ``clk_ctl`` 1,886 ps (800 and 1,600 ps at 1.25 GHz)
    * - ``shift``
      - 1
      - both at 5 ns (200 MHz)
@@ -730,7 +730,8 @@ each ``gce_clock_gate``. A buffer sits between each chain's last flop and its
      - the lane's 2,665 flops by location
      - 666, 666, 666, 667
    * - top 0 to 3
-     - lane chains 0 to 3 of ``u_lane0`` to ``u_lane7`` in series
+     - lane chains 0 to 3 in series, ``u_lane0`` to ``u_lane3`` and then
+       ``u_lane7`` to ``u_lane4``
      - 5,328, 5,328, 5,328, 5,336
    * - top 4 to 6
      - the top's ``clk`` flops
@@ -764,9 +765,39 @@ Threshold voltages
 
 SLVT cells must stay at or below 25% of the cells at each level, for the
 card's leakage budget. Synthesis maps to LVT and RVT only, so that SLVT enters
-only on the paths that need it. The lane closed without any (the
-``slvt-share-lane`` check gives 0.00% on the final netlist). Its placed
-design holds 36.7% LVT and 63.3% RVT cells (``build/lane/REPORT.txt``).
+only where timing repair needs it. At 943 ps the lane closed without any.
+Closing at 800 ps, every session that repairs, times or changes a netlist
+loads the SLVT libraries too (*Speed grade 1.25 GHz*, Levers), and the final
+netlists of the layout built at cccd79b hold these shares of their cells,
+fillers, taps and decaps aside (the ``slvt-share`` checks give the SLVT
+column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - LVT
+     - RVT
+     - SLVT
+   * - lane
+     - 14,988
+     - 26.1%
+     - 69.6%
+     - 4.37%
+   * - lane after the late change
+     - 15,154
+     - 26.9%
+     - 68.8%
+     - 4.32%
+   * - top, its own cells
+     - 53,709
+     - 46.4%
+     - 43.4%
+     - 10.25%
+
+The late change's repair may use LVT only, so the change cannot raise the
+lane's SLVT share.
 
 Floorplan
 =========
@@ -902,10 +933,12 @@ Lane port budgets
 =================
 
 Every functional lane port is registered inside the lane, so one budget holds
-in all eight placements. The period of 943 ps is split at the lane pin: 60%
-(565.8 ps) for the top's side and 40% (377.2 ps) for the lane's. Both count
-from the mean clock arrival at the port registers, and the 30 ps setup
-uncertainty is taken once. The lane's functional SDC states the split.
+in all eight placements. The period is split at the lane pin: 60% for the
+top's side and 40% for the lane's, which is 565.8 and 377.2 ps at 943 ps and
+480 and 320 ps at 800 ps. Both count from the mean clock arrival at the port
+registers, and the 30 ps setup uncertainty is taken once. The lane's
+functional SDC states the split as shares of the period, and the sign-off
+configurations hold it the same way.
 
 .. list-table::
    :header-rows: 1
@@ -914,11 +947,11 @@ uncertainty is taken once. The lane's functional SDC states the split.
      - top's share
      - lane's share
    * - top register to lane input register
-     - 565.8 ps, launch to lane pin (input delay)
-     - 377.2 ps, lane pin to register, setup included
+     - 60%, launch to lane pin (input delay)
+     - 40%, lane pin to register, setup included
    * - lane output register to top register
-     - 565.8 ps, lane pin to capture, setup included (output delay)
-     - 377.2 ps, clock to lane pin
+     - 60%, lane pin to capture, setup included (output delay)
+     - 40%, clock to lane pin
    * - hold, both directions
      - 0 ps minimum delay
      - 0 ps minimum delay
@@ -936,22 +969,23 @@ Power and IR drop
 =================
 
 Static IR drop may be 3% per rail in all. Because the drops of the two levels
-add, we split it.
+add, we split it. At 1.25 GHz the macros' clock-pin energy raises the lane's
+power by about a tenth, so that grade gives the lane a larger share.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - share
-     - at 0.7 V
+     - share at 1.06 GHz
+     - share at 1.25 GHz
      - measured from
    * - lane
-     - 1%
-     - 7.0 mV
+     - 1% (7.0 mV at 0.7 V)
+     - 1.2% (8.4 mV)
      - its M6 supply pins down
    * - top
-     - 2%
-     - 14.0 mV
+     - 2% (14.0 mV)
+     - 1.8% (12.6 mV)
      - its M9 feed points down to the lane pins
 
 The drop is analysed at the typical corner (0.7 V), where the sign-off
@@ -962,11 +996,36 @@ the NIC's upper grid, and the integration notes say so. Each fakeram_256x64
 counts 4 mW and each fakeregfile_128x64 3 mW in the IR analysis, so the macros
 of one lane count 4 x 4 + 3 = 19 mW.
 
-The lane's sign-off run gives 40.6 mW for the workload, of which the macros
-take 36.8 mW by their Liberty power, and a static drop of 6.46 mV (0.92%)
-against the lane's 1%. That leaves little room. In the top's whole run at
-46fe63f the workload gives 345.5 mW and a drop of 7.37 mV (1.05%) on VDD and
-8.02 mV (1.15%) on VSS against the top's 2%.
+The whole sign-off runs of the layouts built at cccd79b give these figures
+(``runs/signoff.csv``); the top's power counts each lane with the power of
+its own run at the same grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane, 943 ps
+     - lane, 800 ps
+     - top, 943 ps
+     - top, 800 ps
+   * - workload power
+     - 40.66 mW, 36.81 mW in the macros
+     - 44.41 mW, 39.87 mW in the macros
+     - 346.4 mW, 325.2 mW in the lanes
+     - 380.2 mW, 355.3 mW in the lanes
+   * - drop on VDD
+     - 6.11 mV, 0.87%
+     - 6.82 mV, 0.97%
+     - 7.39 mV, 1.06%
+     - 8.08 mV, 1.15%
+   * - drop on VSS
+     - 6.46 mV, 0.92%
+     - 7.21 mV, 1.03%
+     - 8.04 mV, 1.15%
+     - 8.78 mV, 1.25%
+
+Summed over both levels the worst rail is VSS: 2.07% of the 3% at 943 ps and
+2.28% at 800 ps. The lane's drop at 943 ps leaves little of its 1%.
 
 Estimates
 =========
@@ -975,7 +1034,8 @@ The SRAM macros have abstract, typical-only timing and power views, and
 sign-off derates them by 10%. Their read and setup times, the first-pass and
 second-pass paths through them, the lane's power and the IR drop that follows
 are therefore estimates. That includes the lane's setup slack, whose worst
-path starts at the residual read data register, and its 40.6 mW and 0.92%.
+path starts at the residual read data register, and its 40.7 mW and 0.92%
+(44.4 mW and 1.03% at 1.25 GHz).
 
 RTL freeze
 ==========
@@ -1062,3 +1122,222 @@ routes those nets again before the fillers go back.
 Both levels pass their whole sign-off runs after the change, and the flat
 timing of the top with the changed lanes passes (*Late change: non-finite
 sums (ECO)* gives the figures).
+
+Speed grade 1.25 GHz
+====================
+
+The same design also runs at 800 ps (1.25 GHz), with ``clk_ctl`` at
+1,600 ps, still ``clk`` divided by two with aligned rising edges. At 16
+elements a cycle that raises ingress from 17 to 20 G elements a second. One
+database per level is closed against 800 ps and signed off at both grades,
+so the 943 ps configurations judge the same layout as the 800 ps ones.
+
+.. list-table:: Sign-off configurations
+   :header-rows: 1
+
+   * - grade
+     - frozen design
+     - after the late change
+   * - 1.06 GHz, 943 ps
+     - ``gce_lane``, ``gce_top``
+     - ``gce_lane_eco``, ``gce_top_eco``
+   * - 1.25 GHz, 800 ps
+     - ``gce_lane_fast``, ``gce_top_fast``
+     - ``gce_lane_fast_eco``, ``gce_top_fast_eco``
+
+Everything that is not a period stays as released: the function and the
+testbench, the lane outline (135.54 x 67.77 um) with its pin order and
+positions, the macro placement, the die (583.092 x 199.260 um) with its
+11.34 um channels, the stream and AXI4-Lite pin edges, the port delays of the
+neighbours (380 ps ingress, 425 ps egress, 850 ps AXI4-Lite), the 30/8 ps
+uncertainty, the 5% derates, the SLVT bar of 25% a level, the histogram loop
+bar of 40 cycles and scan shift at 200 MHz.
+
+Periods and budgets
+-------------------
+
+The constraints take the periods of both grades from one file
+(``constraints/grades.tcl``), which the sign-off configurations and the flow
+select by name (``GCE_GRADE``). Every budget that 1.0 gave in ps is now a
+share of the period or follows from it, so the grades differ in their periods
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - rule
+     - 943 ps
+     - 800 ps
+   * - register to register, after uncertainty and setup
+     - period - 30 ps - setup
+     - about 880 ps
+     - about 740 ps
+   * - lane ports, top's side / lane's side
+     - 60% / 40% of the period
+     - 565.8 / 377.2 ps
+     - 480 / 320 ps
+   * - ``s_axis`` input to its port register
+     - period - 380 ps - 30 ps - setup
+     - about 506 ps
+     - about 363 ps
+   * - ``m_axis`` port register to output
+     - period - 425 ps - 30 ps
+     - about 488 ps
+     - about 345 ps
+   * - scan ports in ``func``
+     - 40% of the period
+     - 377.2 ps
+     - 320 ps
+   * - ``rst_n`` to its synchronizer
+     - one core period
+     - 943 ps
+     - 800 ps
+   * - AXI4-Lite, inside the block each way
+     - ``clk_ctl`` period - 850 ps
+     - 1,036 ps
+     - 750 ps
+
+In shift mode every clock runs at 5 ns at both grades, and the ``rst_n``
+bound is one period of that clock, so the shift constraints are the same at
+both grades.
+
+Where the 1.0 layouts stood
+---------------------------
+
+The plan read the released 1.0 layouts against 800 ps (placement
+parasitics, ``func``, SS) and found these path classes short or close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path class
+     - at 800 ps
+   * - lane
+     - first-pass adder (``u_add.shift_1`` to ``total_2``) and the second
+       pass's adder and compare chains (``pass_stage_chunk`` to
+       ``pass_bin_3``), mostly RVT full adders
+     - about 100 ps short
+   * - top
+     - ``m_axis_tready`` into the enable of ``u_packer.u_output_gate``, and
+       ``s_axis_tvalid`` into the ingress port gate
+     - about -96 ps, and 45 ps worse
+   * - top
+     - merge (``u_merge.bin_sum``, ``partial``, ``found_suffix``)
+     - +19 to +60 ps at 943 ps, short at 800 ps
+   * - top
+     - record-queue gate enables and the centre relays
+     - about +46 ps at 943 ps
+   * - top
+     - ``u_lane7`` to ``scan_out``, across the die to the west pins
+     - short
+   * - top
+     - ``u_reset_sync`` crossing from ``clk`` to ``clk_ctl``
+     - about +122 ps, not a failure
+
+Levers
+------
+
+The levers were taken in the plan's order, and each was judged at placement
+or global route on the 800 ps constraints.
+
+1. Threshold voltage. 63% of the lane's cells were RVT, and 1.0 loaded no
+   SLVT library. Every session that times or changes a netlist now loads
+   the SLVT libraries (repair, views, the late change, our own checks), and
+   timing repair may swap to LVT or SLVT. Synthesis still maps to LVT and
+   RVT only. The ``slvt-share`` checks hold each level under 25% with room
+   left for the late change.
+2. Sizing and buffering by the flow's repair, on the same floorplans.
+3. Scan order. The lanes' part of top chains 0 to 3 now runs through the
+   upper row west to east and back through the lower row east to west
+   (``u_lane0`` to ``u_lane3``, then ``u_lane7`` to ``u_lane4``), so every
+   chain leaves from ``u_lane4``, whose scan pins lie beside the west edge.
+   The top's own chains already start and end there.
+4. RTL, at the top only. The ``s_axis`` port register (``port_data``,
+   ``port_user``, ``port_last``) and the ``m_axis`` output registers now load
+   through a hold mux on the free-running clock instead of behind a clock
+   gate. The gate's clock arrived about 170 ps ahead of its registers', so
+   the enable from the port missed setup at the gate, and neither Vt nor
+   sizing can recover a path whose budget is the neighbour's. No merge stage
+   was added, so the histogram loop stays at 31 cycles and the record queue
+   keeps its depth of 416 records against the 412 it needs.
+5. Useful skew was not used at either level.
+
+Results
+-------
+
+The figures are those of the whole sign-off runs of the eight
+configurations on the layouts built at cccd79b, recorded in
+``runs/signoff.csv``, and of the flat timing checks on the same layouts. *Speed grade 1.25 GHz: closing at
+800 ps* in ``runs/`` gives the runs that led there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane, 943 ps
+     - lane, 800 ps
+     - top, 943 ps
+     - top, 800 ps
+   * - setup at SS, ``func``
+     - +158.1 ps
+     - +41.7 ps
+     - +136.1 ps
+     - +10.2 ps
+   * - hold at SS and FF
+     - +29.6 / +12.7 ps
+     - +29.6 / +12.7 ps
+     - +24.5 / +8.7 ps
+     - +24.5 / +8.7 ps
+   * - flat timing, ``func`` setup at SS
+     -
+     -
+     - +176.3 ps
+     - +33.3 ps
+   * - flat timing, hold at SS and FF, both modes
+     -
+     -
+     - +16.5 / +9.2 ps
+     - +16.5 / +9.2 ps
+   * - workload power
+     - 40.66 mW
+     - 44.41 mW
+     - 346.4 mW
+     - 380.2 mW
+   * - static IR drop, VDD / VSS
+     - 0.87 / 0.92% (limit 1%)
+     - 0.97 / 1.03% (limit 1.2%)
+     - 1.06 / 1.15% (limit 2%)
+     - 1.15 / 1.25% (limit 1.8%)
+   * - leakage at TT
+     - 0.66 mW
+     - 0.66 mW
+     - 0.16 mW, its own cells
+     - 0.16 mW, its own cells
+
+The lane closed against 800 ps by Vt and sizing alone, with 4.4% SLVT cells
+(655 of 14,988) and 26% LVT, and no change to its RTL or floorplan. The
+first-pass and second-pass chains that were about 100 ps short now leave
++41.7 ps. The top holds 10.3% SLVT cells (``slvt-share-top``). Leakage does
+not depend on the period, so each level has one figure for both grades.
+
+The IR drop of both levels adds up per rail. At 800 ps the lane's worst rail
+(VSS, 1.03%) and the top's (1.25%) sum to 2.28% of the 3%, and
+at 943 ps 0.92% and 1.15% sum to 2.07%.
+
+The late change at this grade
+-----------------------------
+
+The change's 81 endpoints (``count_bin``, ``write_data``, ``egress_valid``,
+``histogram_spare``) keep +61.3 ps of setup in the frozen lane at 800 ps, the
+worst at ``write_data[29]`` (``make eco-lane`` writes the list to
+``build/eco/lane/0_margin.txt``). The change's gates are LVT cells, and its
+routing stage fails on negative slack after extraction. On this database it
+leaves +29.0 ps of setup and +16.0 ps of hold, and ``gce_lane_fast_eco`` signs
+off with +41.8 ps of setup and +12.7 ps of hold at FF. Its 166 added cells are
+all LVT. With the changed lanes the top keeps its figures (``gce_top_fast_eco``
++10.2 ps setup and +8.7 ps hold at FF, ``gce_top_eco`` +136.1 ps and +8.7 ps),
+and flat timing after the change gives the same setup as before it and
++17.6 ps of hold at SS. The instance list is
+written again by ``make eco-record`` (``runs/lane_eco_instances.txt``).

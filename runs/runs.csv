@@ -20,3 +20,10 @@ lane_signoff_dc234ec,lane,release run signed off,62.2,0,11.7,0,0,2149.5,dc234ec
 top_signoff_dc234ec,top,release run signed off,23.6,0,4.1,0,0,10456.1,dc234ec
 lane_eco_dc234ec,lane,ECO with scan flag flops; release run signed off,61.7,0,10.4,0,0,2164.9,dc234ec
 top_eco_dc234ec,top,ECO (changed lanes); release run signed off,22.3,0,4.1,0,0,10456.1,dc234ec
+lane_800_first,lane,routed; sign-off timing at 800 ps,41.7,0,12.7,0,0,2165.3,d51523f
+top_800_first,top,routed; sign-off timing at 800 ps (flat hold -6.9 ps at FF),15.3,0,6.2,,,,d51523f
+top_800_margin,top,routed with the port hold margin; sign-off timing at 800 ps,10.2,0,8.7,0,0,10565.9,81e12df
+top_800_free_running,top,detailed route stopped (1718 violations; free-running port register),,,,,1718,,81e12df-dirty
+lane_eco_800,lane,ECO routed (LVT-only repair); sign-off at 800 ps,41.8,0,12.7,0,0,2179.6,5213f8f
+lane_signoff_800_cccd79b,lane,signed off at 800 ps (--record),41.7,0,12.7,0,0,2165.3,cccd79b
+top_signoff_800_cccd79b,top,signed off at 800 ps (--record),10.2,0,8.7,0,0,10565.9,cccd79b
