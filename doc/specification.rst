@@ -1262,7 +1262,13 @@ or global route on the 800 ps constraints.
    sizing can recover a path whose budget is the neighbour's. No merge stage
    was added, so the histogram loop stays at 31 cycles and the record queue
    keeps its depth of 416 records against the 412 it needs.
-5. Useful skew was not used at either level.
+5. Hold margin at the top's ports. The clock tree and global route stages
+   of the top take the minimum input delay of the ``clk`` data inputs 30 ps
+   below the constraints' before hold repair. Flat timing refers the port
+   budgets to a mean clock arrival that includes the lanes' registers, which
+   stand about 53 ps earlier at FF than the top's own, and the first 800 ps
+   top missed flat hold by 6.9 ps without the margin.
+6. Useful skew was not used at either level.
 
 Results
 -------
