@@ -27,3 +27,7 @@ top_800_free_running,top,detailed route stopped (1718 violations; free-running p
 lane_eco_800,lane,ECO routed (LVT-only repair); sign-off at 800 ps,41.8,0,12.7,0,0,2179.6,5213f8f
 lane_signoff_800_cccd79b,lane,signed off at 800 ps (--record),41.7,0,12.7,0,0,2165.3,cccd79b
 top_signoff_800_cccd79b,top,signed off at 800 ps (--record),10.2,0,8.7,0,0,10565.9,cccd79b
+lane_release_1065282,lane,release run signed off at 943 and 800 ps,41.7,0,12.7,0,0,2165.3,1065282
+top_release_1065282,top,release run signed off at 943 and 800 ps,10.2,0,8.7,0,0,10565.9,1065282
+lane_eco_release_1065282,lane,ECO; release run signed off at 943 and 800 ps,41.8,0,12.7,0,0,2179.6,1065282
+top_eco_release_1065282,top,ECO (changed lanes); release run signed off at 943 and 800 ps,10.2,0,8.7,0,0,10565.9,1065282
