@@ -7,7 +7,8 @@ ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_LANE := $(ECO)/lane
 ECO_TOP := $(ECO)/top
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The late change's own two patches, named, so that no other patch enters its sources
+ECO_PATCHES := eco/lane_nonfinite_rtl.patch eco/lane_nonfinite_tests.patch
 ECO_COPIED := rtl sim tb model tests
 ECO_LANE_RTL := $(LANE_RTL:%=$(ECO_SRC)/%)
 
