@@ -217,14 +217,16 @@ prerequisites:
 SIGNOFF_CORES := 10
 SIGNOFF_RUN := signoff run --release -j $(SIGNOFF_CORES)
 # Each run is a target of its own, so that 'make -k signoff' gives every verdict.
-SIGNOFF_CONFIGS := gce_lane gce_lane_fast gce_top gce_top_fast gce_lane_eco gce_lane_fast_eco gce_top_eco gce_top_fast_eco
+SIGNOFF_CONFIGS := gce_lane gce_lane_fast gce_top gce_top_fast gce_lane_eco gce_lane_fast_eco gce_top_eco gce_top_fast_eco \
+        gce_lane_metal gce_lane_fast_metal gce_top_metal gce_top_fast_metal
 .PHONY: $(SIGNOFF_CONFIGS:%=signoff-%)
 signoff: prerequisites $(SIGNOFF_CONFIGS:%=signoff-%)
 	$(MAKE) check-all
-$(SIGNOFF_CONFIGS:%=signoff-%): signoff-%: prerequisites lane-final top-final eco
+$(SIGNOFF_CONFIGS:%=signoff-%): signoff-%: prerequisites lane-final top-final eco metal
 	$(SIGNOFF_RUN) signoff/$*.toml
 include flow/top/top.mk
 include flow/eco/eco.mk
+include flow/metal/metal.mk
 include flow/handoff.mk
 
 FORCE:
