@@ -1,16 +1,20 @@
-# Hand-off to chip integration: the views of both levels, before and after the late change
+# Hand-off to chip integration: the views of both levels, before and after the late change and
+# after the metal-only change
 
-.PHONY: handoff handoff-frozen handoff-eco clean-handoff handoff-bad
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal clean-handoff handoff-bad
 
 HANDOFF := build/handoff
 LANE_SET := $(HANDOFF)/lane
 TOP_SET := $(HANDOFF)/top
 ECO_LANE_SET := $(HANDOFF)/lane_eco
 ECO_TOP_SET := $(HANDOFF)/top_eco
+METAL_LANE_SET := $(HANDOFF)/lane_metal
+METAL_TOP_SET := $(HANDOFF)/top_metal
 
 handoff: $(HANDOFF)/MANIFEST.txt
 handoff-frozen: $(LANE_SET)/MANIFEST.txt $(TOP_SET)/MANIFEST.txt
 handoff-eco: $(ECO_LANE_SET)/MANIFEST.txt $(ECO_TOP_SET)/MANIFEST.txt
+handoff-metal: $(METAL_LANE_SET)/MANIFEST.txt $(METAL_TOP_SET)/MANIFEST.txt
 
 define copy_view
 	@mkdir -p $(@D)
@@ -151,11 +155,70 @@ $(ECO_TOP_SET)/MANIFEST.txt: $(ECO_TOP_SET_FILES) $(ECO_TOP)/final.v $(ECO_LANE)
 	$(call gather_flat_reports,$(CHECKS)/flat_eco_fast,$(ECO_TOP_SET)/timing/fast,check-flat-timing-eco-fast,$(ECO_TOP)/final.v $(ECO_LANE)/final.v)
 	python3 scripts/manifest.py $@ $(ECO_TOP_SET_FILES) $(ECO_TOP_SET)/timing/*/*.rpt
 
-# Every file of the four sets, their own manifests included
+# Lane after the metal-only change
+METAL_LANE_SET_FILES := $(LANE_VIEW_NAMES:%=$(METAL_LANE_SET)/%) $(METAL_LANE_SET)/gce_lane.gds \
+    $(METAL_LANE_SET)/gce_lane_func.sdc $(METAL_LANE_SET)/gce_lane_func_fast.sdc $(METAL_LANE_SET)/gce_lane_pins.csv $(METAL_LANE_SET)/gce_lane.def \
+    $(METAL_LANE_SET)/gce_lane.odb
+
+$(LANE_VIEW_NAMES:%=$(METAL_LANE_SET)/%): $(METAL_LANE_SET)/%: $(METAL_LANE)/views/%
+	$(copy_view)
+$(METAL_LANE_SET)/gce_lane.gds: $(METAL_LANE)/final.gds
+	$(copy_view)
+$(METAL_LANE_SET)/gce_lane.def: $(METAL_LANE)/final.def
+	$(copy_view)
+$(METAL_LANE_SET)/gce_lane.odb: $(METAL_LANE)/final.odb
+	$(copy_view)
+$(METAL_LANE_SET)/gce_lane_func.sdc: $(METAL_LANE)/views/gce_lane.sdc
+	$(copy_view)
+$(METAL_LANE_SET)/gce_lane_func_fast.sdc: $(METAL_LANE)/views/gce_lane_fast.sdc
+	$(copy_view)
+$(METAL_LANE_SET)/gce_lane_pins.csv: $(METAL_LANE)/final.def scripts/pin_order.py
+	$(pin_order)
+
+$(METAL_LANE_SET)/MANIFEST.txt: $(METAL_LANE_SET_FILES) scripts/manifest.py
+	python3 scripts/manifest.py $@ $(METAL_LANE_SET_FILES)
+
+# Top after the metal-only change
+# Its layout is the frozen one, so the LEF and both SDCs are the frozen top's, and the
+# netlist is the copy that the metal-only change's flow takes of it.
+METAL_TOP_TIMED_NAMES := $(TOP_CORNERS:%=gce_top_%.lib) $(TOP_CORNERS:%=gce_top_%.spef)
+METAL_TOP_FROZEN_NAMES := gce_top.lef gce_top_shift.sdc
+METAL_TOP_SET_FILES := $(METAL_TOP_TIMED_NAMES:%=$(METAL_TOP_SET)/%) $(METAL_TOP_FROZEN_NAMES:%=$(METAL_TOP_SET)/%) \
+    $(METAL_TOP_SET)/gce_top.v $(METAL_TOP_SET)/gce_top.gds $(METAL_TOP_SET)/gce_top_func.sdc $(METAL_TOP_SET)/gce_top_func_fast.sdc \
+    $(METAL_TOP_SET)/gce_top_pins.csv \
+    $(METAL_TOP_SET)/gce_top.def $(METAL_TOP_SET)/gce_top.odb
+
+$(METAL_TOP_TIMED_NAMES:%=$(METAL_TOP_SET)/%): $(METAL_TOP_SET)/%: $(METAL_TOP)/views/%
+	$(copy_view)
+$(METAL_TOP_FROZEN_NAMES:%=$(METAL_TOP_SET)/%): $(METAL_TOP_SET)/%: $(TOP)/views/%
+	$(copy_view)
+$(METAL_TOP_SET)/gce_top_func.sdc: $(TOP)/views/gce_top.sdc
+	$(copy_view)
+$(METAL_TOP_SET)/gce_top_func_fast.sdc: $(TOP)/views/gce_top_fast.sdc
+	$(copy_view)
+$(METAL_TOP_SET)/gce_top.v: $(METAL_TOP)/final.v
+	$(copy_view)
+$(METAL_TOP_SET)/gce_top.gds: $(METAL_TOP)/final.gds
+	$(copy_view)
+$(METAL_TOP_SET)/gce_top.def: $(METAL_TOP)/final.def
+	$(copy_view)
+$(METAL_TOP_SET)/gce_top.odb: $(METAL_TOP)/final.odb
+	$(copy_view)
+$(METAL_TOP_SET)/gce_top_pins.csv: $(METAL_TOP)/final.def scripts/pin_order.py
+	$(pin_order)
+
+$(METAL_TOP_SET)/MANIFEST.txt: $(METAL_TOP_SET_FILES) $(METAL_TOP)/final.v $(METAL_LANE)/final.v \
+        $(wildcard $(CHECKS)/flat_metal_standard/*.rpt) $(wildcard $(CHECKS)/flat_metal_fast/*.rpt) scripts/manifest.py
+	$(call gather_flat_reports,$(CHECKS)/flat_metal_standard,$(METAL_TOP_SET)/timing/standard,check-flat-timing-metal-standard,$(METAL_TOP)/final.v $(METAL_LANE)/final.v)
+	$(call gather_flat_reports,$(CHECKS)/flat_metal_fast,$(METAL_TOP_SET)/timing/fast,check-flat-timing-metal-fast,$(METAL_TOP)/final.v $(METAL_LANE)/final.v)
+	python3 scripts/manifest.py $@ $(METAL_TOP_SET_FILES) $(METAL_TOP_SET)/timing/*/*.rpt
+
+# Every file of the six sets, their own manifests included
 $(HANDOFF)/MANIFEST.txt: $(LANE_SET)/MANIFEST.txt $(TOP_SET)/MANIFEST.txt $(ECO_LANE_SET)/MANIFEST.txt \
-        $(ECO_TOP_SET)/MANIFEST.txt
+        $(ECO_TOP_SET)/MANIFEST.txt $(METAL_LANE_SET)/MANIFEST.txt $(METAL_TOP_SET)/MANIFEST.txt
 	python3 scripts/manifest.py $@ $(LANE_SET_FILES) $(TOP_SET_FILES) $(TOP_SET)/timing/*/*.rpt $(ECO_LANE_SET_FILES) \
-	    $(ECO_TOP_SET_FILES) $(ECO_TOP_SET)/timing/*/*.rpt $^
+	    $(ECO_TOP_SET_FILES) $(ECO_TOP_SET)/timing/*/*.rpt $(METAL_LANE_SET_FILES) $(METAL_TOP_SET_FILES) \
+	    $(METAL_TOP_SET)/timing/*/*.rpt $^
 
 clean-handoff:
 	rm -rf $(HANDOFF)

@@ -13,6 +13,8 @@ ECO_COPIED := rtl sim tb model tests
 ECO_LANE_RTL := $(LANE_RTL:%=$(ECO_SRC)/%)
 
 eco: eco-lane eco-top
+# The prerequisites are checked before the first stage of each part
+$(ECO)/src.key $(ECO_LANE)/0_margin.txt $(ECO_LANE)/1_logic.odb: | prerequisites
 eco-src: $(ECO_SRC)/patched
 eco-lane: $(ECO_LANE)/0_margin.txt $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds eco-lane-views
 eco-top: $(ECO_TOP)/final.gds eco-top-views

@@ -61,9 +61,32 @@ CHECK_slvt-share-eco := python3 $(CHECK_SCRIPTS)/slvt_share.py --name slvt-share
 CHECK_histogram-loop-eco := python3 $(CHECK_SCRIPTS)/histogram_loop.py --name histogram-loop-eco $(CHECK_SIM) \
     --design designs/gce_top_eco.json --bound 40 --out $(CHECKS)/histogram_loop_eco
 
+# After the metal-only change: the lane changed in metal in the frozen top. The held-wire
+# comparison runs again with sign-off's count of rerouted nets, so it needs the lane's run.
+CHECK_flat-timing-metal-fast := $(call flat_timing,fast,flat-timing-metal-fast,build/metal,flat_metal_fast)
+CHECK_flat-timing-metal-standard := $(call flat_timing,standard,flat-timing-metal-standard,build/metal,flat_metal_standard)
+
+CHECK_reset-x-metal := python3 $(CHECK_SCRIPTS)/reset_x.py --name reset-x-metal $(CHECK_SIM) \
+    --design designs/gce_top_metal.json --out $(CHECKS)/reset_x_metal
+
+CHECK_scan-shift-metal := python3 $(CHECK_SCRIPTS)/scan_shift.py --name scan-shift-metal $(CHECK_SIM) \
+    --netlist-option='$(SIM_NETLIST_OPTIONS) $(SIM_SHIFT_OPTIONS)' --level lane --level top \
+    --lane-netlist build/metal/lane/final.v --top-netlist build/metal/top/final.v --out $(CHECKS)/scan_shift_metal
+
+CHECK_slvt-share-metal := python3 $(CHECK_SCRIPTS)/slvt_share.py --name slvt-share-metal \
+    --level lane=build/metal/lane/final.v --level top=build/metal/top/final.v
+
+CHECK_histogram-loop-metal := python3 $(CHECK_SCRIPTS)/histogram_loop.py --name histogram-loop-metal $(CHECK_SIM) \
+    --design designs/gce_top_metal.json --bound 40 --out $(CHECKS)/histogram_loop_metal
+
+CHECK_held-wires-metal := python3 flow/metal/def_nets.py compare --name held-wires-metal --start build/eco/lane/final.def \
+    --final build/metal/lane/final.def --nets build/metal/lane/1_logic_nets.txt \
+    --expect-rerouted "$$(python3 -c 'import json; print(json.load(open("build/signoff/gce_lane_metal/report.json"))["figures"]["nets_rerouted"])')"
+
 CHECK_NAMES := reset-x scan-shift slvt-share lane-channels lane-utilization histogram-loop flat-timing-fast \
     flat-timing-standard flat-timing-eco-fast flat-timing-eco-standard reset-x-eco scan-shift-eco slvt-share-eco \
-    histogram-loop-eco
+    histogram-loop-eco flat-timing-metal-fast flat-timing-metal-standard reset-x-metal scan-shift-metal \
+    slvt-share-metal histogram-loop-metal held-wires-metal
 
 # The same commands on bad inputs
 BAD_reset-x := python3 $(CHECK_SCRIPTS)/reset_x.py $(CHECK_SIM) \
@@ -137,6 +160,17 @@ BAD_reset-x-eco := $(BAD_reset-x)
 BAD_scan-shift-eco := $(BAD_scan-shift)
 BAD_slvt-share-eco := $(BAD_slvt-share)
 BAD_histogram-loop-eco := $(BAD_histogram-loop)
+BAD_flat-timing-metal-fast := $(BAD_flat-timing)
+BAD_flat-timing-metal-standard := $(BAD_flat-timing)
+BAD_reset-x-metal := $(BAD_reset-x)
+BAD_scan-shift-metal := $(BAD_scan-shift)
+BAD_slvt-share-metal := $(BAD_slvt-share)
+BAD_histogram-loop-metal := $(BAD_histogram-loop)
+BAD_held-wires-metal := python3 tests/cases/move_held_wire.py build/metal/lane/final.def build/metal/lane/1_logic_nets.txt \
+        $(CHECKS)/bad/held_wires_bad.def && \
+    python3 flow/metal/def_nets.py compare --name held-wires-metal --start build/eco/lane/final.def \
+    --final $(CHECKS)/bad/held_wires_bad.def \
+    --nets build/metal/lane/1_logic_nets.txt
 
 BAD_NAMES := $(CHECK_NAMES) scan-shift-unchained flat-timing-untimed
 
