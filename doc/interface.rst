@@ -210,8 +210,9 @@ Header beat, ``tuser`` = 0, ``tkeep`` = all ones:
      - entry count (0 to 1,024)
    * - ``[80]``
      - flag: the OR of the lanes' spare histogram bits over the chunk, which is
-       0 in the frozen design and marks a chunk with a non-finite sum after
-       the late change
+       0 in the frozen design, marks a chunk with a non-finite sum after
+       the late change, and also a chunk with a saturating sum after the
+       metal-only change
    * - others
      - 0
 
@@ -435,6 +436,52 @@ Everything else stays as it is.
 * Header bit ``[80]`` is 1 when at least one sum of the chunk, in any lane,
   was non-finite, and 0 otherwise.
 
+Saturating sums after the metal-only change
+-------------------------------------------
+
+The metal-only change, made in the lane's metal layers on the late change's
+layout (*bannu-gce specification*, Metal-only change), widens header bit
+``[80]``. After it the bit is 1 when at least one sum of the chunk, in any
+lane, was non-finite or was saturating, and 0 otherwise. A saturating sum is
+finite but rounds above the largest finite BF16: its biased exponent is 254,
+its stored mantissa bits ``[22:16]`` are all ones and bit ``[15]`` is one, so
+sum bits ``[30:15]`` are 0xFEFF, of either sign. Round to nearest even always
+takes such a sum up, because bit ``[16]`` is one.
+
+Nothing else changes for a saturating sum. It is counted in its bin, it is
+sent as 0x7F7F or 0xFF7F when its bin is at or above ``T``, and its new
+residual is the exact difference as before. A chunk with ``k`` = 0 also
+raises the flag. The loss-scale controller can read the bit as "the chunk
+held a value that BF16 cannot carry".
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - bits ``[30:15]``
+     - header bit ``[80]``
+   * - 0x7F7F7FFF, the largest sum that rounds to 0x7F7F
+     - 0xFEFE
+     - 0
+   * - 0x7F7F8000, the tie, which rounds up
+     - 0xFEFF
+     - 1
+   * - 0x7F7FFFFF, the largest finite FP32
+     - 0xFEFF
+     - 1
+   * - 0xFF7F8000 and 0xFF7FFFFF, negative
+     - 0xFEFF
+     - 1
+   * - 0x7F7EFFFF
+     - 0xFEFD
+     - 0
+   * - 0x7F000000 (2\ :sup:`127`)
+     - 0xFE00
+     - 0
+   * - 0x7F800000, infinity
+     - 0xFF00
+     - 1, non-finite
+
 Fill and drain
 --------------
 
@@ -515,7 +562,8 @@ to east.
      - out
      - spare bit, driven low by a kept register in the frozen design; after
        the late change, high with every slice of a chunk that held a
-       non-finite sum
+       non-finite sum, and after the metal-only change also of a chunk that
+       held a saturating sum
    * - ``threshold_valid``
      - 1
      - in
