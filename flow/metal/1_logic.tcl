@@ -135,16 +135,17 @@ set none [use_spare 2_1 6 saturating_low [list A1 $lower(0) A2 $upper(0) B1 $low
 # net gains no load.
 set valid_low [pin_net "stage_valid\[5\]\$_SDFF_PP0_" QN]
 set valid [use_spare 1_1 4 stage_valid_5 [list A $valid_low]]
-set bank_low ""
+set buffers {}
 foreach term [[pin_net "stage_chunk\[5\]\[0\]\$_DFF_P_" QN] getITerms] {
     set inst [$term getInst]
     if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set bank_low [pin_net [$inst getName] Y]
+        lappend buffers [$inst getName]
     }
 }
-if {$bank_low eq ""} {
-    error "metal: no buffer on the output of stage_chunk\[5\]\[0\]"
+if {[llength $buffers] != 1} {
+    error "metal: [llength $buffers] buffers on the output of stage_chunk\[5\]\[0\], one expected"
 }
+set bank_low [pin_net [lindex $buffers 0] Y]
 set bank [use_spare 1_0 5 stage_bank_5 [list A $bank_low]]
 set early_low(0) [use_spare 1_0 7 early_low_0 [list A1 $valid A2 $valid B1 $bank_low B2 $bank_low]]
 set early_low(1) [use_spare 3_0 0 early_low_1 [list A $valid B $bank]]

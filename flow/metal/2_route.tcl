@@ -48,6 +48,55 @@ foreach net [$block getNets] {
 }
 puts "metal route: $held nets held as special wiring, [dict size $changed] nets to route"
 
+# A held net loses its non-default rule as special wiring, so the clock trunks' double spacing
+# is kept from both sides. The changed nets take the trunks' rule while they are routed (it has
+# the layers' own widths), which spaces their wires, and obstructions over the trunks' shapes,
+# widened by the rule's extra spacing, keep their pin access away too.
+# METAL_PLAIN_ROUTE leaves both out, for the bad input of the final stage's spacing check.
+set plain [expr {[info exists ::env(METAL_PLAIN_ROUTE)] && $::env(METAL_PLAIN_ROUTE)}]
+set rule [$block findNonDefaultRule CTS_NDR_0]
+if {$rule eq "NULL"} {
+    error "metal route: no rule CTS_NDR_0 in the design"
+}
+foreach name [expr {$plain ? {} : [dict keys $changed]}] {
+    [$block findNet $name] setNonDefaultRule $rule
+}
+set bottom_level [[[ord::get_db_tech] findLayer $bottom_routing_layer] getRoutingLevel]
+set top_level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
+set obstructions 0
+foreach net [expr {$plain ? {} : [$block getNets]}] {
+    if {![$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    foreach special [$net getSWires] {
+        foreach box [$special getWires] {
+            if {[$box isVia]} {
+                set boxes {}
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                foreach part [[$box getTechVia] getBoxes] {
+                    lappend boxes [list [$part getTechLayer] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                        [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+                }
+            } else {
+                set boxes [list [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+            foreach part $boxes {
+                lassign $part layer x1 y1 x2 y2
+                if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $bottom_level ||
+                    [$layer getRoutingLevel] > $top_level} {
+                    continue
+                }
+                set extra [expr {[[[$net getNonDefaultRule] getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+                odb::dbObstruction_create $block $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
+                    [expr {$x2 + $extra}] [expr {$y2 + $extra}]
+                incr obstructions
+            }
+        }
+    }
+}
+puts "metal route: $obstructions obstructions over the clock trunks"
+
 # Route
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -verbose -congestion_report_file $build_dir/2_route_congestion.rpt
@@ -58,13 +107,35 @@ detailed_route -output_drc $drc_report -no_timing \
     -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
     -droute_end_iter 64 -verbose 1
 
-# Any marker left stops the stage here, and so does a missing report
+# Any marker on a changed net stops the stage here, and so does a missing report. The
+# obstructions overlap the trunks themselves and sit closer than their spacing to some held
+# wires, which the router also reports; those markers have no changed net among their sources
+# and exist only in this session. The final stage checks the real layout in full.
 set report [open $drc_report]
-set markers [regexp -all -nocase -line {^\s*violation type} [read $report]]
+set text [read $report]
 close $report
-puts "metal route: $markers markers"
+set markers 0
+set scratch_only 0
+foreach block_text [lrange [split [string map [list "violation type" "\x01"] $text] "\x01"] 1 end] {
+    if {![regexp -line {^\s*srcs:(.*)$} $block_text -> sources]} {
+        incr markers
+        continue
+    }
+    set ours 0
+    foreach source $sources {
+        if {[string match net:* $source] && [dict exists $changed [string range $source 4 end]]} {
+            set ours 1
+        }
+    }
+    if {$ours} {
+        incr markers
+    } else {
+        incr scratch_only
+    }
+}
+puts "metal route: $markers markers on changed nets, $scratch_only between held shapes and the obstructions"
 if {$markers} {
-    error "metal route: $markers markers left, see $drc_report"
+    error "metal route: $markers markers left on changed nets, see $drc_report"
 }
 
 # Every changed net is routed, and no held net is
@@ -77,5 +148,8 @@ foreach name [dict keys $changed] {
 }
 if {[llength $unrouted]} {
     error "metal route: [llength $unrouted] changed nets have no wire: [lrange $unrouted 0 9]"
+}
+foreach name [dict keys $changed] {
+    [$block findNet $name] setNonDefaultRule NULL
 }
 write_def $build_dir/2_route_scratch.def

@@ -51,6 +51,16 @@ def read_def(path):
     return lines[:start], entries, lines[end:]
 
 
+def def_section(lines, name):
+    """The lines of one section of a DEF's head, from its keyword to its END line."""
+    try:
+        start = next(i for i, line in enumerate(lines) if line.split()[:1] == [name])
+        end = next(i for i, line in enumerate(lines) if line == f"END {name}")
+    except StopIteration:
+        sys.exit(f"no {name} section")
+    return lines[start:end + 1]
+
+
 def read_names(path):
     with open(path) as handle:
         names = [line.strip() for line in handle if line.strip()]
@@ -62,7 +72,12 @@ def read_names(path):
 def splice(arguments):
     changed = read_names(arguments.nets)
     head, entries, tail = read_def(arguments.patched)
-    _, routed, _ = read_def(arguments.scratch)
+    scratch_head, routed, _ = read_def(arguments.scratch)
+
+    # The spliced wiring may only name vias and rules that the patched DEF defines
+    for section in ("VIAS", "NONDEFAULTRULES"):
+        if def_section(head, section) != def_section(scratch_head, section):
+            sys.exit(f"splice: the scratch route's {section} differ from the patched DEF's")
 
     # The scratch holds every other net as special wiring, so only the changed nets have routes in its NETS
     missing = sorted(changed - set(routed))

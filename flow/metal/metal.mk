@@ -137,3 +137,19 @@ $(METAL_LANE)/slack/taps.txt: $(METAL_LANE)/slack/before_fast_ss.txt $(METAL_LAN
 	    --setup-after $(METAL_LANE)/slack/after_fast_ss.txt --hold-before $(METAL_LANE)/slack/before_fast_ff.txt \
 	    --hold-after $(METAL_LANE)/slack/after_fast_ff.txt > $@.new
 	mv $@.new $@
+
+# The final stage's check of the clock trunks' spacing, seen to fail on the changed nets as the
+# router lays them alone, without the trunks' rule and obstructions
+.PHONY: metal-trunk-spacing-bad
+METAL_BAD := $(METAL)/lane_plain
+metal-trunk-spacing-bad: THREADS := 6
+metal-trunk-spacing-bad: PNR_THREADS := 6
+metal-trunk-spacing-bad: $(METAL_LANE)/1_logic.def $(METAL_LANE)/1_logic_nets.txt
+	@mkdir -p $(METAL_BAD)
+	cp $(METAL_LANE)/1_logic.def $(METAL_LANE)/1_logic_nets.txt $(METAL_BAD)/
+	$(call pnr,flow/metal/2_route.tcl,$(METAL_BAD)/2_route.log,BUILD_DIR=$(METAL_BAD) METAL_PLAIN_ROUTE=1)
+	python3 flow/metal/def_nets.py splice --patched $(METAL_BAD)/1_logic.def --scratch $(METAL_BAD)/2_route_scratch.def \
+	    --nets $(METAL_BAD)/1_logic_nets.txt --out $(METAL_BAD)/final.def
+	! $(call pnr_run,flow/metal/3_final.tcl,$(METAL_BAD)/3_final.log,BUILD_DIR=$(METAL_BAD))
+	grep -E "metal final: [1-9][0-9]* changed-net shapes break" $(METAL_BAD)/3_final.log
+	@echo "trunk spacing: failed on its bad input, as it must"

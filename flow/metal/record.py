@@ -9,15 +9,24 @@ import sys
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 import def_nets  # noqa: E402
 
-SEGMENT = re.compile(r"(?:ROUTED|NEW) (M\d+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+# A path segment, with the rule it was routed under where it has one
+SEGMENT = re.compile(r"(?:ROUTED|NEW) (M\d+) (?:TAPERRULE \S+ +)?\( (-?\d+) (-?\d+)(?: -?\d+)? \) "
+                     r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
 COMPONENT = re.compile(r"^\s*- (spare_(\d)_(\d)_(\d+)) (\S+)")
 
 
+# A via or a patch at one point, which adds no path length
+POINT = re.compile(r"(?:ROUTED|NEW) M\d+ (?:TAPERRULE \S+ +)?\( -?\d+ -?\d+(?: -?\d+)? \) (?:VIA\w+|RECT \( [-\d ]+ \)) ?;?$")
+
+
 def wire_length(entries, names, dbu):
-    """Drawn path length of the given nets by layer, in um."""
+    """Drawn path length of the given nets by layer, in um. A routing line that is neither a
+    segment, a via nor a patch stops the count."""
     lengths = collections.Counter()
     for name in names:
         for line in entries.get(name, []):
+            if re.search(r"(?:ROUTED|NEW) ", line) and not SEGMENT.search(line) and not POINT.search(line.strip()):
+                sys.exit(f"record: unparsed routing line of {name}: {line.strip()}")
             for layer, x1, y1, x2, y2 in SEGMENT.findall(line):
                 x2 = x1 if x2 == "*" else x2
                 y2 = y1 if y2 == "*" else y2
@@ -77,9 +86,11 @@ def main():
         out.write("\n# Pins whose net changed: instance, pin, net before ('-' for none), net after\n")
         for entry in pins:
             out.write(" ".join(entry) + "\n")
-        out.write(f"\n# Nets routed again ({len(changed)})\n")
+        existing = [name for name in changed if name in start_nets]
+        out.write(f"\n# Nets routed again ({len(changed)}): {len(existing)} of the late change's, whose wiring is\n")
+        out.write("# replaced whole, and the new outputs of the spare cells\n")
         for name in changed:
-            out.write(name + "\n")
+            out.write(f"{name} {'existing' if name in start_nets else 'new'}\n")
         out.write("\n# Spare cells left, by cluster and type (of those placed)\n")
         for cluster in sorted(spares):
             counts = ", ".join(f"{master} {left[cluster][master]}/{spares[cluster][master]}"

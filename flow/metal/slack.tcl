@@ -3,7 +3,7 @@
 #   flag        the two non-finite flag registers, whose data input the change moves
 #   chunk_wdata the chunk buffer's write data of sum bits 15 to 30 of both elements, the tapped nets
 #   all         every endpoint of the lane
-# and then the slack at every sink of the changed nets.
+# then the registers' clock arrival, and the slack at every sink of the changed nets.
 # Read with one corner loaded and that corner's SPEF, as sign-off reads a lane.
 
 source flow/lane/settings.tcl
@@ -41,6 +41,11 @@ dict for {group pins} $groups {
     puts $report [format "%s %d %.1f %s %.1f %s" $group [llength $pins] {*}$setup {*}$hold]
 }
 puts $report [format "all - %.1f - %.1f -" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Clock arrival at the registers, mean and latest, which a change near the trunks would move
+set arrivals [lmap pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] { get_property $pin arrival_max }]
+puts $report [format "latency %d %.2f %.2f" [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
 
 # Every sink of the changed nets that exists in this database, so that the old sinks of the
 # tapped nets can be compared before and after

@@ -17,11 +17,15 @@ def read(path):
     for line in path.read_text().splitlines():
         if line.startswith("#") or line.startswith("sink ") or not line.strip():
             continue
+        if line.startswith("latency "):
+            _, count, mean, latest = line.split()
+            groups["latency"] = (int(count), float(mean), float(latest))
+            continue
         fields = line.split()
         if len(fields) != 6 or fields[0] not in GROUPS:
             sys.exit(f"slack table: {path}: unparsed line: {line}")
         groups[fields[0]] = (float(fields[2]), fields[3], float(fields[4]), fields[5])
-    if set(groups) != set(GROUPS):
+    if set(groups) != set(GROUPS) | {"latency"}:
         sys.exit(f"slack table: {path}: groups {sorted(groups)} found, {list(GROUPS)} expected")
     return groups
 
@@ -47,6 +51,10 @@ def main():
                   f"{hold_before:12.1f} {hold_after:12.1f}  {setup_pin}")
             if min(setup_after, hold_after) < 0:
                 negative.append(f"{run} {group}")
+        count, mean_before, latest_before = before["latency"]
+        _, mean_after, latest_after = after["latency"]
+        print(f"{grade:<9} {corner:<6} clock arrival at {count} registers, mean {mean_before:.2f} -> {mean_after:.2f} ps, "
+              f"latest {latest_before:.2f} -> {latest_after:.2f} ps")
     if negative:
         print(f"slack table FAIL: negative slack after the change at {', '.join(negative)}")
         return 1
