@@ -77,7 +77,7 @@ diff -ruN a/model/gce_model.py b/model/gce_model.py
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -699,6 +699,204 @@
+@@ -699,6 +699,213 @@
      return case
  
  
@@ -98,6 +98,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +# puts a saturating sum into every lane and slot of each edge beat. Chunks
 +# 4m + 2 and 4m + 3 are flagged and the two after them are not, so that every
 +# flag must clear before the next chunk of its bank.
++#
++# The last chunk holds its only saturating sum in beat 63. The sync after the
++# tile holds back every later beat, so that sum reaches stage 5 with stage 4
++# empty, and the flag must not depend on a beat behind it.
 +SATURATING_PLAN = [
 +    (40, "clean", None),
 +    (6, "near", 0),
@@ -106,7 +110,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    (20, "near", 1),
 +    (1, "near", 2),
 +    (0, "single", (2, 1, 0, "from gradient", False)),
-+    (30, "single", (5, 0, 63, "window", False)),
++    ("top bin", "edges", None),
 +    (0, "near", 3),
 +    (64, "near", 4),
 +    (64, "with nonfinite", ((1, 1, 31, "window", True), (4, 0, 32, 2))),
@@ -114,7 +118,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    (30, "near", 5),
 +    (1, "clean", None),
 +    (50, "single", (3, 0, 31, "from gradient", True)),
-+    ("top bin", "edges", None),
++    (30, "single", (5, 0, 63, "window", False)),
 +]
 +
 +
@@ -174,7 +178,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    three lanes or more, every edge beat alone, a saturating sum in every lane,
 +    slot and edge beat, every near miss in both slots, k = 0 and a non-finite
 +    sum beside a saturating one, a clean chunk of the same bank after every
-+    flag, and clean first chunks of both banks."""
++    flag, clean first chunks of both banks, and a last chunk flagged only by
++    sums in its last beat."""
 +    flags = [result.flag for result in results]
 +    alone = set()
 +    alone_beats = set()
@@ -229,6 +234,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        assert not flag or not flags[chunk + 2]
 +    assert not flags[0] and not flags[1]
 +
++    saturating, nonfinite, _ = layouts[-1]
++    assert flags[-1] and not nonfinite
++    assert {offset // gm.ELEMENTS_PER_BEAT for offset in saturating} == {gm.BEATS_PER_CHUNK - 1}
++
 +
 +def case_saturating(bins, case=None):
 +    # A finite sum that BF16 rounding would carry past 0x7F7F sets the flag,
@@ -282,7 +291,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def case_fill_drain(bins, case=None):
      case = start_case(case, "fill_drain", 8, bins)
      rng = case.random
-@@ -966,7 +1164,8 @@
+@@ -966,7 +1173,8 @@
      "workload": case_workload,
      "clustered": case_clustered,
      "backpressure": case_backpressure,
@@ -473,34 +482,36 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
       - Non-finite sums of five kinds: an infinite residual or gradient of
         either sign, a NaN residual, opposite infinities, and two finite
         operands of 2**127 or more that overflow. Chunks 1, 2, 5, 8, 10, 12, 13
-@@ -226,6 +232,30 @@
+@@ -226,6 +232,32 @@
         finite sums in bin 95 and ``k`` equal to their count, and chunk 11 has
         a single sum in bin 88 and ``k`` equal to the total from there up. The
         drain reads back every +0 residual.
 +   * - ``saturating``, fourth part of ``kvalues_fp_edges``
 +     - fill, drain, one tile (12,461 in all)
-+     - Saturating sums on a background that holds none and no non-finite
-+       sum, in any lane. Most come straight from a filled residual and a
-+       gradient of zero, the others from 0x7F7F or 0xFF7F and a residual of
-+       2**119 or a little more. Chunks 2, 3, 6, 7, 11 and 14 hold a single
-+       one: 0x7F7F8000 (the tie) with gradient +0 in lane 0, slot 0, beat 0
-+       with ``k`` = 1, 0xFF7FFFFF in lane 7, slot 1, beat 63, one in ``k`` = 0
-+       (chunk 6, lane 2, slot 1, beat 0), one in lane 5, slot 0, beat 63,
-+       0xFF7F8000 in lane 6, slot 1, beat 32, and one in lane 3, slot 0,
-+       beat 31. So either slot is alone in either bank and in three lanes.
-+       Chunk 10 holds a saturating sum and a NaN residual, and chunk 15 a
-+       saturating sum in every lane and slot of beats 0, 31, 32 and 63, with
-+       ``k`` equal to their count. Chunks 1, 4, 5, 8, 9 and 12 hold near
-+       misses, sums whose bits ``[30:15]`` differ from 0xFEFF in one bit
-+       other than bit 23, with every such bit in both slots (0x7F7F7FFF,
-+       0xFF7F7FFF and 0x7F7EFFFF among them). They must leave the flag
-+       clear, as must chunks 0 and 13. Every flagged chunk but the last two
-+       is followed by a clear chunk of the same bank, and the single sums in
-+       beat 0 of chunks 2 and 6 and in beat 63 of chunks 3 and 7 sit next to
-+       a clear chunk of the other bank. The drain right after the fill reads
-+       the saturating residuals while the first pass is idle, so a flag that
-+       it raised would show in chunk 0 or 1. The generator fails if any of
-+       this is left out.
++     - Saturating sums on a background that holds none and no non-finite sum,
++       in any lane. Most come straight from a filled residual and a gradient
++       of zero, the others from 0x7F7F or 0xFF7F and a residual of 2**119 or a
++       little more. Chunks 2, 3, 6, 11, 14 and 15 hold a single one:
++       0x7F7F8000 (the tie) with gradient +0 in lane 0, slot 0, beat 0 with
++       ``k`` = 1, 0xFF7FFFFF in lane 7, slot 1, beat 63, one in ``k`` = 0
++       (chunk 6, lane 2, slot 1, beat 0), 0xFF7F8000 in lane 6, slot 1, beat
++       32, one in lane 3, slot 0, beat 31, and one in lane 5, slot 0, beat 63.
++       So either slot is alone in either bank and in three lanes. Chunk 15 is
++       the tile's last, and the sync after it holds back every later beat, so
++       its one sum enters the lane's pipeline with no beat behind it and must
++       still raise the flag. Chunk 7 holds a saturating sum in every lane and
++       slot of beats 0, 31, 32 and 63, with ``k`` equal to their count, and
++       chunk 10 a saturating sum and a NaN residual. Chunks 1, 4, 5, 8, 9 and
++       12 hold near misses, sums whose bits ``[30:15]`` differ from 0xFEFF in
++       one bit other than bit 23, with every such bit in both slots
++       (0x7F7F7FFF, 0xFF7F7FFF and 0x7F7EFFFF among them). They must leave the
++       flag clear, as must chunks 0 and 13. Every flagged chunk but the last
++       two is followed by a clear chunk of the same bank, and the single sums
++       in beat 0 of chunks 2 and 6 and in beat 63 of chunk 3 sit next to a
++       clear chunk of the other bank. The drain right after the fill reads the
++       saturating residuals while the first pass is idle, so a flag that it
++       raised would show in chunk 0 or 1. The generator fails if any of this
++       is left out.
     * - ``fill_drain``, second part of ``csr_midtile_fill_drain``
       - fill, tile, drain, fill, tile, drain (11,373 in all)
       - The fill of tile B follows the drain command at once and must wait
