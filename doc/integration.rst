@@ -15,18 +15,19 @@ Hand-off
 ========
 
 ``make handoff`` gathers what chip integration takes into ``build/handoff/``,
-in one folder for each level before and after the late change. ``lane`` and
-``top`` hold the frozen design, and ``lane_eco`` and ``top_eco`` the design
-with the change. The target first builds every layout and view that is
-missing or out of date. ``make handoff-frozen`` and ``make handoff-eco``
+in one folder for each level of each design. ``lane`` and ``top`` hold the
+frozen design, ``lane_eco`` and ``top_eco`` the design after the late change,
+and ``lane_metal`` and ``top_metal`` the design after the metal-only change.
+The target first builds every layout and view that is missing or out of
+date. ``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-metal``
 gather the two folders of one design only.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``lane``, ``lane_eco``
-     - ``top``, ``top_eco``
+     - ``lane``, ``lane_eco``, ``lane_metal``
+     - ``top``, ``top_eco``, ``top_metal``
    * - layout database, DEF and the router's own database
      - ``gce_lane.def``, ``gce_lane.odb``
      - ``gce_top.def``, ``gce_top.odb``
@@ -78,21 +79,27 @@ the hand-off.
 The timing reports are those of flat timing across both levels, the top with
 its eight lanes and their parasitics. ``make check-flat-timing-standard`` and
 ``make check-flat-timing-fast`` write them for the frozen design at each
-grade, and ``make check-flat-timing-eco-standard`` and
-``make check-flat-timing-eco-fast`` for the changed one. These must run
+grade, ``make check-flat-timing-eco-standard`` and
+``make check-flat-timing-eco-fast`` for the design after the late change, and
+``make check-flat-timing-metal-standard`` and
+``make check-flat-timing-metal-fast`` for the design after the metal-only
+change. These must run
 before the hand-off, which only collects their reports.
 The hand-off stops when a mode or corner has no report, or when the reports
 are older than the netlists that they timed.
 
 Every ``MANIFEST.txt`` lists the files of its folder with their size in bytes
-and SHA-256, and ``build/handoff/MANIFEST.txt`` lists every file of the four
+and SHA-256, and ``build/handoff/MANIFEST.txt`` lists every file of the six
 folders, their manifests included. A missing input always stops the hand-off.
 
 The late change leaves the top's layout as it was. ``top_eco`` therefore takes
 its LEF, netlist and SDCs from the frozen top, and its GDS, Liberty and
 SPEF from the top with the changed lane merged in and timed with the changed
 lane's views. The changed lane's LEF and pin list equal the frozen lane's,
-because the change kept the outline, the pins and the macro placement.
+because the change kept the outline, the pins and the macro placement. The
+same holds for ``top_metal``, whose GDS, Liberty and SPEF take the lane
+changed in metal. That lane keeps every cell of the late change's lane in its
+place, so its LEF and pin list are the late change's too.
 
 Pins
 ====
@@ -359,7 +366,9 @@ shift, with aligned rising edges.
 
 After the late change chain 3 holds 5,352 flops, because each lane's chain 3
 takes the two flag flops of the change. Each lane also holds eight spare
-flops on no chain, with their inputs tied and their outputs open.
+flops on no chain, with their inputs tied and their outputs open. The
+metal-only change adds no register and uses no spare flop, so the chains stay
+as after the late change.
 
 ASAP7 scan flops have only an inverted output, so a chain inverts its data
 when its flops and inverters together are odd in number. The test program

@@ -4,6 +4,7 @@
 splice: the patched DEF with the changed nets' entries taken from the scratch route.
 compare: the final DEF against the start, which must be equal in everything but the
 changed nets' entries and the net count, so that no held wire has moved.
+picture: a copy in which only the changed nets keep their wiring.
 """
 
 import argparse
@@ -137,6 +138,22 @@ def compare(arguments):
     return 1 if faults else 0
 
 
+def picture(arguments):
+    """A copy of the DEF in which only the changed nets keep their wiring, for the picture."""
+    changed = read_names(arguments.nets)
+    head, entries, tail = read_def(arguments.final)
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(head + [f"NETS {len(entries)} ;"]) + "\n")
+        for name, lines in entries.items():
+            if name not in changed:
+                kept = [line for line in lines if not re.match(r"^\s*(\+ ROUTED|NEW) ", line)]
+                if not kept[-1].rstrip().endswith(";"):
+                    kept[-1] = kept[-1].rstrip() + " ;"
+                lines = kept
+            handle.write("\n".join(lines) + "\n")
+        handle.write("\n".join(tail))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -151,7 +168,14 @@ def main():
     command.add_argument("--nets", required=True)
     command.add_argument("--expect-rerouted", type=int, help="sign-off's count of rerouted nets")
     command.add_argument("--name", help="name of the verdict line, as the project's checks give it")
+    command = commands.add_parser("picture")
+    command.add_argument("--final", required=True)
+    command.add_argument("--nets", required=True)
+    command.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    if arguments.command == "picture":
+        picture(arguments)
+        return 0
     if arguments.command == "splice":
         splice(arguments)
         return 0

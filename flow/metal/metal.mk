@@ -153,3 +153,11 @@ metal-trunk-spacing-bad: $(METAL_LANE)/1_logic.def $(METAL_LANE)/1_logic_nets.tx
 	! $(call pnr_run,flow/metal/3_final.tcl,$(METAL_BAD)/3_final.log,BUILD_DIR=$(METAL_BAD))
 	grep -E "metal final: [1-9][0-9]* changed-net shapes break" $(METAL_BAD)/3_final.log
 	@echo "trunk spacing: failed on its bad input, as it must"
+
+# Picture of the changed lane with only the changed nets' wiring drawn
+metal-lane: runs/gce_lane_metal_routed.png
+runs/gce_lane_metal_routed.png: $(METAL_LANE)/final.def $(METAL_LANE)/1_logic_nets.txt flow/metal/def_nets.py flow/lane/picture.tcl
+	python3 flow/metal/def_nets.py picture --final $< --nets $(METAL_LANE)/1_logic_nets.txt --out $(METAL_LANE)/picture.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_LANE)/picture.def PICTURE_PNG=$(METAL_LANE)/routed_full.png \
+	    $(OPENROAD) -exit flow/lane/picture.tcl > $(METAL_LANE)/routed_picture.log 2>&1 || (tail $(METAL_LANE)/routed_picture.log; exit 1)
+	magick $(METAL_LANE)/routed_full.png -colors 64 $(PNG_OPTIONS) PNG8:$@
