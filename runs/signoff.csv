@@ -51,6 +51,32 @@ gce_lane_fast_eco,setup_slack_ns,0.041776
 gce_lane_fast_eco,synth_cells,11547
 gce_lane_fast_eco,timed_endpoints,11708
 gce_lane_fast_eco,wire_length_um,98295.8
+gce_lane_fast_metal,bench_ingress_elements_per_cycle,16
+gce_lane_fast_metal,cell_area_um2,2179.56
+gce_lane_fast_metal,core_area_um2,9039.16
+gce_lane_fast_metal,die_area_um2,9185.55
+gce_lane_fast_metal,excepted_endpoints,0
+gce_lane_fast_metal,exceptions,2
+gce_lane_fast_metal,hold_slack_ns,0.013298
+gce_lane_fast_metal,period_ns,0.8
+gce_lane_fast_metal,power_mw,44.4653
+gce_lane_fast_metal,setup_slack_ns,0.041777
+gce_lane_fast_metal,synth_cells,11855
+gce_lane_fast_metal,timed_endpoints,11708
+gce_lane_fast_metal,wire_length_um,99880
+gce_lane_metal,bench_ingress_elements_per_cycle,16
+gce_lane_metal,cell_area_um2,2179.56
+gce_lane_metal,core_area_um2,9039.16
+gce_lane_metal,die_area_um2,9185.55
+gce_lane_metal,excepted_endpoints,0
+gce_lane_metal,exceptions,2
+gce_lane_metal,hold_slack_ns,0.013298
+gce_lane_metal,period_ns,0.943
+gce_lane_metal,power_mw,40.7039
+gce_lane_metal,setup_slack_ns,0.154947
+gce_lane_metal,synth_cells,11855
+gce_lane_metal,timed_endpoints,11708
+gce_lane_metal,wire_length_um,99880
 gce_top,bench_ingress_elements_per_cycle,16
 gce_top,cell_area_um2,10565.9
 gce_top,core_area_um2,31736
@@ -107,3 +133,31 @@ gce_top_fast_eco,setup_slack_ns,0.010186
 gce_top_fast_eco,synth_cells,35425
 gce_top_fast_eco,timed_endpoints,69940
 gce_top_fast_eco,wire_length_um,740642
+gce_top_fast_metal,bench_ingress_elements_per_cycle,16
+gce_top_fast_metal,cell_area_um2,10565.9
+gce_top_fast_metal,core_area_um2,31736
+gce_top_fast_metal,die_area_um2,116187
+gce_top_fast_metal,excepted_endpoints,4
+gce_top_fast_metal,exceptions,6
+gce_top_fast_metal,hold_slack_ns,0.008748
+gce_top_fast_metal,max_delays_ns,5.8
+gce_top_fast_metal,period_ns,0.8
+gce_top_fast_metal,power_mw,380.674
+gce_top_fast_metal,setup_slack_ns,0.010186
+gce_top_fast_metal,synth_cells,35425
+gce_top_fast_metal,timed_endpoints,69940
+gce_top_fast_metal,wire_length_um,740642
+gce_top_metal,bench_ingress_elements_per_cycle,16
+gce_top_metal,cell_area_um2,10565.9
+gce_top_metal,core_area_um2,31736
+gce_top_metal,die_area_um2,116187
+gce_top_metal,excepted_endpoints,4
+gce_top_metal,exceptions,6
+gce_top_metal,hold_slack_ns,0.008748
+gce_top_metal,max_delays_ns,5.943
+gce_top_metal,period_ns,0.943
+gce_top_metal,power_mw,346.823
+gce_top_metal,setup_slack_ns,0.136104
+gce_top_metal,synth_cells,35425
+gce_top_metal,timed_endpoints,69940
+gce_top_metal,wire_length_um,740642
