@@ -367,6 +367,189 @@ netlist (8 of 8 chains, unchanged lengths and polarity), scan-path timing
 ``u_lane7`` was the top's worst at 1.0), that no script names the removed
 gates, and port-register skew (17.5 ps against 40 ps).
 
+Review of the metal-only change
+===============================
+
+Before the metal-only change was built, one reviewer who had no part in the
+plan worked the change through the number format, the spare inventory, the
+pipeline, the frozen check and the tests. The rows 18 to 21 keep that
+review's own numbers. The built change departs from the plan in one place, so
+a second reviewer, who had no part in the change, read the departure first
+and then the whole gate mapping; those findings are the rows D1 to D12. The
+results are those of the whole sign-off runs with ``--record`` of the four
+metal-only configurations, of the metal-only stage's own checks and of
+``make check-all`` on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 24 14 16
+
+   * - no.
+     - failing case
+     - severity
+     - outcome
+     - covered by
+     - result
+   * - 18
+     - The late change's build applied every patch in ``eco/``, sorted, so
+       the change's patches would have entered the late change's sources:
+       ``gce_lane_eco`` would compare its layout with the saturation RTL, and
+       a patch sorted ahead of the late change's would fail to apply.
+     - serious
+     - Fixed. The late change's build names its own two patches, the
+       change's patches sit in ``eco/metal/``, and ``make metal`` applies
+       both sets in order to its own copy of the sources.
+     - the four late-change configurations and the four metal-only ones
+     - pass: the late change's sources keep their content key, and the four metal-only configurations PASS with ``--record`` (29, 29, 30 and 30 checks)
+   * - 19
+     - The spares fit by count but not by type and place. A NAND2 and NOR2
+       build of the two ANDs uses every NAND2 and every cluster, column 0
+       included, about 130 um of x1 wire from ``count_bin``.
+     - serious
+     - Fixed. The change is counted by type and cluster, AOI22 and OAI22
+       serve as two-input gates, register outputs and the late change's AND
+       of bits 27 to 30 save gates, bit 23 is left out, and the logic is
+       built from columns 1 and 2 with one gate of column 3. Column 0 is
+       untouched.
+     - spare table (``runs/lane_metal_instances.txt``); ``frozen``
+       ``base_layers``; ``slack`` at both grades
+     - pass: 30 spares (9 NAND2, 8 NOR2, 5 INV, 4 AOI22, 4 OAI22) from clusters 1_0, 1_1, 2_0, 2_1 and 3_0; ``frozen`` 7 of 7 with 0 changes to the base layers; setup +154.9 ps and +41.8 ps
+   * - 20
+     - The router moves wires that the change does not own, and neither
+       ``base_layers``, ``pins`` nor ``outline`` compares wires, while hold
+       at FF has about 9 to 13 ps at either level.
+     - serious
+     - Fixed. The changed nets are routed alone in a scratch session where
+       every other net is special wiring, their wiring is spliced back, and
+       the stage compares every held net's wiring with the start and fails on
+       a difference. The views and the flat timing are rebuilt from the
+       changed database.
+     - the stage's comparison (seen to fail on a moved wire);
+       ``held-wires-metal`` with sign-off's ``nets_rerouted``; hold at FF at
+       both levels and flat
+     - pass: 15,688 held nets equal to the start, 63 changed nets, as sign-off's ``nets_rerouted``; the moved wire is found (1 fault); hold at FF +13.3 ps in the lane, +8.7 ps at the top, +9.2 ps flat
+   * - 21
+     - New taps load the late change's thinnest endpoints: ``stage_chunk[5][0]``
+       and sum bits 22 to 26 feed the bin index, which ends at ``count_bin``.
+     - serious
+     - Fixed. Each tap is chosen by bit. Bits 24 to 26 are taken in the
+       cluster beside the late change's detection, the lower bits at nets
+       that feed only the chunk buffer, and the bank behind the one buffer on
+       its register's output, so the bin index's nets gain no load. The slack
+       at ``count_bin``, the flag registers and the new path is read before
+       and after at both grades, SS and FF.
+     - ``slack`` of ``gce_lane_fast_metal``; ``build/metal/lane/slack/``
+     - pass: ``count_bin`` +60.4 ps before and +60.0 ps after at 800 ps and SS; ``gce_lane_fast_metal`` setup +41.8 ps as before
+   * - D1
+     - The departure: element 1's bits 15 to 22 are read at the inputs of
+       the inverters that drive the chunk buffer's write data, not at the
+       write data itself.
+     - none
+     - Sound. Each such net is a hold buffer's output whose only other sink
+       is the one inverter in front of the write-data pin, so it carries the
+       complement of the stage 5 sum bit.
+     - the reviewer's proof of both flags' next state against the RTL patch;
+       sign-off ``equiv`` and ``rtl``
+     - pass: 2,667 of 2,667 registers proved in both lane configurations
+   * - D2
+     - The gate mapping against the RTL patch, gate by gate, with reset and
+       clear ahead of the set, bit 23 left out and the bank's polarity.
+     - none
+     - Proved equal by the reviewer (a miter of the flags' cones against a
+       reference written from the patch, which four altered references fail).
+     - sign-off ``equiv`` and ``rtl``
+     - pass: as D1
+   * - D3
+     - As special wiring the clock trunks lose their non-default rule, so the
+       scratch router put ``metal_lower_0`` 26.9 um along the clock root on
+       M6 at 32 nm where the rule asks for 64. The lane's clock came 2 to
+       4 ps later, and hold at FF lost 0.4 ps.
+     - serious
+     - Fixed. The changed nets take the trunks' rule while they are routed,
+       obstructions widened by its extra spacing cover the trunks, and the
+       final stage fails on any changed-net shape closer to a trunk than the
+       rule asks. The registers' clock arrival moves by 0.5 ps at most now.
+     - ``metal-trunk-spacing-bad`` (the plain route gives 11 such shapes);
+       the slack table's clock arrival; hold at FF
+     - pass: 0 shapes closer than the rule, 11 on the plain route; clock arrival +0.36 to +0.46 ps; lane hold at FF +13.3 ps
+   * - D4
+     - The flag path has less room than the plan's estimate of about 140 ps
+       at 800 ps, because five bits of element 0 are tapped at the outputs
+       of x1 inverters, which then drive the wire to column 1.
+     - minor
+     - Accepted. Taking those bits ahead of the inverters needs NOR gates
+       that columns 1 and 2 no longer have.
+     - ``slack`` of ``gce_lane_fast_metal``
+     - open, accepted: +59.2 ps at 800 ps and SS in the stage's reading
+   * - D5
+     - The bank qualifier depends on the hold buffer of a scan link, and the
+       script took the last buffer it found.
+     - minor
+     - Fixed. The script requires exactly one buffer on the register's
+       output. In shift mode the added load only slows that link.
+     - sign-off hold in shift mode
+     - pass: shift hold at FF +13.3 ps in ``gce_lane_fast_metal``
+   * - D6
+     - Taps on bits 24 to 26 load the late change's detection into
+       ``count_bin``.
+     - none
+     - Its setup falls by 16 to 28 ps and stays above 166 ps at 800 ps.
+     - the tap table
+     - pass: worst such old sink +170.8 ps
+   * - D7
+     - The held-wire comparison cannot see a neighbour's electrical change,
+       and the splice did not check that the scratch route's vias and rules
+       are the patched DEF's. The existing nets that are routed again lose
+       their old wiring without comparison.
+     - minor
+     - The first is D3. The splice now compares both sections. The record
+       marks which nets routed again are existing ones (33 of 63).
+     - the stage's comparison; ``runs/lane_metal_instances.txt``
+     - done
+   * - D8
+     - ``held-wires-metal`` expects sign-off's ``nets_rerouted`` to count the
+       new nets too.
+     - minor
+     - Checked on the first run: sign-off counts every changed net.
+     - ``held-wires-metal``
+     - pass: 63 and 63
+   * - D9
+     - The scratch session's check and the final one have different scope,
+       and neither holds other nets to the trunks' spacing.
+     - none
+     - The final stage's own spacing check (D3) covers it.
+     - ``3_final`` log
+     - pass: 0 markers and 0 shapes closer than the rule
+   * - D10
+     - The stage runs on six threads.
+     - none
+     - Kept: six threads is the lane flow's fixed count, so runs repeat.
+     - none
+     - none
+   * - D11
+     - The slack table's whole-lane lines name no endpoint and give no clock
+       arrival.
+     - minor
+     - Fixed in part: the table gives the registers' mean and latest clock
+       arrival before and after. Endpoints stay in the logs beside it.
+     - ``build/metal/lane/slack/summary.txt``
+     - done
+   * - D12
+     - Columns 1 and 2 have no two-input gates left.
+     - none
+     - Recorded. A next change takes column 0 or column 3.
+     - spare table
+     - done
+
+The first reviewer also checked and found sound: the saturation condition
+(bits ``[30:15]`` = 0xFEFF, either sign, the tie rounds up since bit 16 is
+one), the early set at stage 5 (a bank's readout ends long before its next
+chunk reaches stage 5), full scan (no register is added) and the tests (only
+chunks on a clean background in every lane show the new term). Its minor
+points are closed: the flag registers' setup slack is now measured before the
+change (431.4 ps at 800 ps), the new rule is one more edit of the model in
+the test patch, and the metal-only stage removes and replaces no filler.
+
 Covering runs
 =============
 

@@ -1347,3 +1347,341 @@ all LVT. With the changed lanes the top keeps its figures (``gce_top_fast_eco``
 and flat timing after the change gives the same setup as before it and
 +17.6 ps of hold at SS. The instance list is
 written again by ``make eco-record`` (``runs/lane_eco_instances.txt``).
+
+Metal-only change
+=================
+
+After release 1.1 the lane took a second change, made in its metal layers
+alone on the late change's routed database: header bit ``[80]`` also rises
+for a saturating sum (*bannu-gce interface*, Saturating sums after the
+metal-only change). Every cell of the late change's lane keeps its master and
+place, fillers included, and its pins and outline stay as they are. Only spare
+cells and existing tie cells take new connections, and only the nets that gain
+or lose a pin are routed again. The top does not change at all.
+
+The RTL and test patches sit in ``eco/metal/``. ``make metal`` applies the
+late change's two patches and then these two, in that order, to its own copy
+of the sources (``build/metal/src``). The late change's build names its own
+two patches, so it never takes these up. The copy is synthesized only so that
+sign-off can prove the changed layout equal to it.
+
+Detection
+---------
+
+A sum is saturating when bits ``[30:24]`` and ``[22:15]`` are all ones. Bit
+23 is left out of the detection, in the RTL and in the gates. With bit 23 set
+the sum has exponent 255, which the late change already flags a cycle later
+(the adder gives 0x7FC00000 as its only NaN). The detection reads the sum where
+it enters the chunk buffer, at stage 5 of the first pass, and sets the flag of
+bank ``stage_chunk[5][0]`` under ``stage_valid[5]``, one cycle ahead of the
+count at stage 6. No stage 6 register holds sum bits 15 to 22, so the set
+stays early. That is safe because a bank's readout ends 12 cycles after the
+chunk's last beat, while the bank's next chunk reaches stage 5 at least 64
+cycles later. The RTL patch asserts that a set and a clear of one bank's flag
+never meet (``flag_apart``), and every bench run checks it.
+
+Spare cells
+-----------
+
+Each lane holds eight spare clusters on a 4 x 2 grid over the logic below the
+macro row, placed by ``flow/lane/7_spare_cells.tcl`` after the first global
+placement. Each cluster has 2 NAND2x1, 2 NOR2x1, 2 INVx2, 1 AOI22x1, 1
+OAI22x1, 1 XOR2x1, 1 BUFx4 and 1 DFFHQNx1, all LVT, with their inputs on a
+TIELOx1 of their own and their outputs open. That is 80 gates and 8 flops.
+The spare flops are not scan flops, so the change uses none of them, and it
+adds no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - place (um)
+     - used
+   * - ``spare_0_0``, ``spare_0_1``
+     - x 17, y 7.5 and 19.5
+     - none, kept in reserve
+   * - ``spare_1_0``
+     - x 50.5, y 7.5
+     - 2 NAND2, 2 NOR2, 2 INV, AOI22, OAI22
+   * - ``spare_1_1``
+     - x 50.5, y 19.5
+     - 2 NAND2, 2 NOR2, 1 INV, AOI22, OAI22
+   * - ``spare_2_0``
+     - x 84.5, y 7.5
+     - 2 NAND2, 2 NOR2, 2 INV, AOI22, OAI22
+   * - ``spare_2_1``
+     - x 84.5, y 19.5
+     - 2 NAND2, 2 NOR2, AOI22, OAI22
+   * - ``spare_3_0``
+     - x 118.5, y 7.5
+     - 1 NAND2
+   * - ``spare_3_1``
+     - x 118.5, y 19.5
+     - none
+
+The change takes 30 of the 80 gates (9 NAND2, 8 NOR2, 5 INV, 4 AOI22, 4
+OAI22) and leaves every flop, XOR2 and BUFx4. Only 48 of the gates are
+two-input logic, so the change is counted by type and by cluster. An AOI22
+with one pair left on the tie net, or an OAI22 with its pairs joined, is a
+NAND2, and an AOI22 with its pairs joined is a NOR2. The ``count_bin``
+registers, the late change's detection and the flag registers lie at x of
+about 74 to 91 um, so the logic is built from columns 1 and 2, with one gate
+of column 3. Column 0 stays in reserve.
+``runs/lane_metal_instances.txt`` (``make metal-record``) lists every spare
+used with its place, every pin whose net changed, the nets routed again and
+the spares left by type and cluster.
+
+Mapping
+-------
+
+``flow/metal/1_logic.tcl`` wires the spares on the late change's routed
+database (``build/eco/lane/final.odb``). Element j's upper group is bits 24
+to 26 with the late change's AND of bits 27 to 30 (``eco_first_high_b_j``).
+Its lower group is bits 15 to 22. Element 0 reads every bit at the chunk
+buffer's write data. Element 1 reads bits 15 to 22 at the inputs of the
+inverters that drive the write data, as complements, so that its first level
+can be NOR gates and the NAND-type cells last. These nets are the outputs of
+the hold buffers in front of those inverters and feed nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (``metal_``)
+     - spare
+     - function
+   * - ``upper_a_0``, ``upper_b_0``
+     - ``spare_2_0_0``, ``spare_2_1_0``
+     - NAND of bits 24 and 25, and of bit 26 and ``eco_first_high_b_0``
+   * - ``upper_a_1``, ``upper_b_1``
+     - ``spare_2_0_6`` (AOI22), ``spare_2_1_1``
+     - the same for element 1
+   * - ``upper_0``, ``upper_1``
+     - ``spare_2_1_2``, ``spare_2_1_3``
+     - NOR, bits 24 to 30 of each element all ones
+   * - ``lower_pair_0_0`` to ``_3``
+     - ``spare_1_1_0``, ``_1``, ``_7`` (OAI22), ``_6`` (AOI22)
+     - NAND of element 0's bits 15 and 16, 17 and 18, 19 and 20, 21 and 22
+   * - ``lower_quad_0_0``, ``_1``
+     - ``spare_1_1_2``, ``spare_1_1_3``
+     - NOR, bits 15 to 18 and 19 to 22 all ones
+   * - ``lower_low_0``, ``lower_0``
+     - ``spare_1_0_0``, ``spare_1_0_4``
+     - NAND, then INV: element 0's bits 15 to 22 all ones
+   * - ``lower_pair_1_0`` to ``_3``
+     - ``spare_2_0_2``, ``_3``, ``spare_1_0_2``, ``_3``
+     - NOR of the complements of element 1's bit pairs
+   * - ``lower_quad_1_0``, ``_1``
+     - ``spare_2_0_1``, ``spare_1_0_1``
+     - NAND of two pairs
+   * - ``lower_1``
+     - ``spare_1_0_6`` (AOI22 as NOR)
+     - element 1's bits 15 to 22 all ones
+   * - ``saturating_low``
+     - ``spare_2_1_6`` (AOI22)
+     - low when either element saturates
+   * - ``stage_valid_5``
+     - ``spare_1_1_4``
+     - INV of ``stage_valid[5]``'s QN
+   * - ``stage_bank_5``
+     - ``spare_1_0_5``
+     - INV of the bank, taken behind the hold buffer on
+       ``stage_chunk[5][0]``'s QN, which leads only to a scan input
+   * - ``early_low_0``, ``early_low_1``
+     - ``spare_1_0_7`` (OAI22 as NAND), ``spare_3_0_0``
+     - low when stage 5 is valid and holds bank 0 or bank 1
+   * - ``set_low_0``, ``set_low_1``
+     - ``spare_2_0_4``, ``spare_2_0_5``
+     - INV of the late change's set term of each flag
+   * - ``set_0``, ``set_1``
+     - ``spare_2_1_7``, ``spare_2_0_7`` (OAI22)
+     - the set term or the early set, which now drives what the set term
+       drove (``A1`` of the OA211 into flag 0, ``B`` of ``eco_keep_1``)
+
+Two existing pins change their net (``remap3445/A1`` and ``eco_keep_1/B``,
+the readers of the late change's set terms), and every other changed pin
+belongs to a spare. The equivalence check of sign-off proves the result equal
+to the synthesized RTL of both patches.
+
+Timing
+------
+
+The new path starts at a stage 5 sum register, runs through the hold buffers
+in front of the chunk buffer, where it is tapped, and then through at most six
+spare levels and the late change's flag gates. At 800 ps and SS its worst case
+(element 0's bit 20 into flag 1) reaches the write data at 603 ps and the flag
+register at 894 ps against 953 ps required, so it keeps +59.2 ps. The worst
+stage is the tap itself: the write data of bit 20 is driven by an x1 inverter,
+which now carries 12.3 fF to the cluster of column 1.
+
+The risk of the change is the load that the taps put on existing nets. The
+write data of the lower bits feeds only the chunk buffer, whose pins keep at
+least +342 ps at 800 ps. Bits 24 to 26 of both elements also reach
+``eco_first_high_a_j`` and so ``count_bin``, the late change's thinnest
+endpoints, so each of them is taken in the cluster beside that gate (column 2),
+and the high bits come from ``eco_first_high_b_j`` in the same cluster. The
+bank register's output feeds the bin index, so the bank is taken behind a
+buffer that the register already drives, and the bin index's net gains no
+load. ``make metal`` reads the slack at ``count_bin``, the flag registers, the
+chunk buffer's write data and every endpoint of the lane on the late change's
+database and again after the change, at both grades, at SS and at FF, each in
+a session of one corner with that corner's SPEF (``flow/metal/slack.tcl``).
+The stage fails on any negative slack after the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - grade, corner
+     - setup before (ps)
+     - setup after (ps)
+     - hold before (ps)
+     - hold after (ps)
+   * - ``count_bin``
+     - 800 ps, SS
+     - 60.4
+     - 60.0
+     - 150.6
+     - 150.8
+   * - ``count_bin``
+     - 943 ps, SS
+     - 203.4
+     - 203.0
+     - 150.6
+     - 150.8
+   * - flag registers
+     - 800 ps, SS
+     - 431.4
+     - 59.2
+     - 99.3
+     - 99.9
+   * - flag registers
+     - 943 ps, SS
+     - 574.4
+     - 202.2
+     - 99.3
+     - 99.9
+   * - flag registers
+     - FF, 800 and 943 ps
+     - 599.3, 742.3
+     - 408.4, 551.4
+     - 44.9
+     - 45.2
+   * - chunk buffer write data
+     - 800 ps, SS and FF
+     - 351.9
+     - 342.1
+     - 35.7
+     - 44.9
+   * - whole lane
+     - 800 ps, SS
+     - 34.4
+     - 34.4
+     - 36.3
+     - 36.3
+   * - whole lane
+     - FF, 800 and 943 ps
+     - 189.8, 247.0
+     - 189.6, 246.8
+     - 13.4
+     - 13.2
+
+``build/metal/lane/slack/taps.txt`` gives every tapped or rewired net with its
+wire and load before and after and the slack of the sinks that it had before.
+A net's load changes by -1.3 to +8.6 fF, since a net routed again
+can also come out shorter to its old sinks. Of the old sinks on a path to
+``count_bin``, the worst (``eco_first_nonfinite_1/B``) keeps +170.8 ps at
+800 ps. The registers' clock arrives 0.5 ps later on average after the
+change, from the new wires' coupling to the trunks at the trunks' spacing.
+
+Routing
+-------
+
+The router on its own also moves neighbouring nets and clock trunks, whatever
+their wire type, and the changed region is about 10 um from the lane's most
+congested gcells. So ``flow/metal/2_route.tcl`` works from the patched DEF in
+a scratch session. Every net that keeps its pins becomes a special net there,
+with its wires as fixed shapes, and the 63 changed nets (the spares' new
+outputs, the tapped nets, the readers of the set terms and the five clusters'
+tie nets, which lose pins) are the only ones left to route. A special net
+loses its non-default rule, so the clock trunks' double spacing is kept from
+the other side. The changed nets take the trunks' rule while they are routed,
+and obstructions widened by the rule's extra spacing cover the trunks' shapes
+for their pin access. Global and detailed routing take them on M2 to M6 with
+no marker on a changed net. The splice (``flow/metal/def_nets.py splice``)
+then takes their wiring back into the patched DEF, so every other net keeps
+its entry as the late change wrote it. The changed nets' wire grows from
+442 um to 2,026 um.
+
+The same script then compares the final DEF with the late change's: it must
+be equal line for line in everything but the changed nets' entries and the
+net count, or the stage fails. ``make check-held-wires-metal-bad`` shows it
+failing on a copy of the final DEF in which one held wire has moved by one
+track. ``check-all`` runs the comparison again with sign-off's count of
+rerouted nets. ``flow/metal/3_final.tcl`` reads the spliced DEF back, writes
+the final database and netlist, and fails on any wiring fault or router marker
+on it, and on any changed-net shape closer to a clock trunk than the trunks'
+rule asks. ``make metal-trunk-spacing-bad`` shows that check failing on the
+changed nets as the router lays them alone (11 shapes).
+
+The changed nets use M5 and M6 to cross the macro row, as the nets they
+replace did, so no routing layer can be held whole and ``[frozen]`` names no
+``layers``. Sign-off's ``frozen`` check starts from the late change's routed
+DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+``base_layers`` (every cell, its master and place, fill included),
+``placement`` and ``clock_tree``, and the configurations' goals hold cells
+added, removed, moved and resized at zero. These compare no wires, which is
+why the stage compares them itself.
+
+Results
+-------
+
+The four configurations of the change pass their whole sign-off runs with
+``--record`` (``runs/metal_signoff_excerpt.txt``). Sign-off proves the
+changed layout equal to the synthesized RTL of both patches and to the RTL
+itself (``equiv`` and ``rtl``, 2,667 of 2,667 registers), finds no change in
+ports, pins, pin order, outline, base layers, placement or clock tree
+(``frozen``), and counts 0 cells added, removed, moved or resized and 63 nets
+rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``gce_lane_metal``
+     - ``gce_lane_fast_metal``
+     - ``gce_top_metal``
+     - ``gce_top_fast_metal``
+   * - setup at SS
+     - +154.9 ps
+     - +41.8 ps
+     - +136.1 ps
+     - +10.2 ps
+   * - hold at SS, FF
+     - +29.5 ps, +13.3 ps
+     - +29.5 ps, +13.3 ps
+     - +25.4 ps, +8.7 ps
+     - +25.4 ps, +8.7 ps
+   * - IR drop, VDD / VSS
+     - 0.87% / 0.92%
+     - 0.97% / 1.03%
+     - 1.06% / 1.15%
+     - 1.16% / 1.26%
+   * - power of the workload
+     - 40.70 mW
+     - 44.47 mW
+     - 346.8 mW
+     - 380.7 mW
+   * - mutants (all, control)
+     - 96.7%, 95%
+     - 96.7%, 95%
+     - 93.3%, 100%
+     - 93.3%, 100%
+
+Against the late change, the lane's hold at FF rises from +12.7 to +13.3 ps
+and its setup is unchanged, because the lane's worst paths lie elsewhere. The
+top's figures are the late change's. The flat timing of the top with the
+changed lanes gives ``func`` setup +33.3 ps at 800 ps and +176.3 ps at
+943 ps, and hold +18.1 ps at SS and +9.2 ps at FF in both modes, as before
+the change but for +0.5 ps of hold at SS. Scan shift passes through every
+chain with the flop count unchanged, the SLVT share stays at 4.32% in the
+lane and 10.25% at the top, and the histogram loop at 31 cycles.

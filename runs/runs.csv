@@ -31,3 +31,8 @@ lane_release_1065282,lane,release run signed off at 943 and 800 ps,41.7,0,12.7,0
 top_release_1065282,top,release run signed off at 943 and 800 ps,10.2,0,8.7,0,0,10565.9,1065282
 lane_eco_release_1065282,lane,ECO; release run signed off at 943 and 800 ps,41.8,0,12.7,0,0,2179.6,1065282
 top_eco_release_1065282,top,ECO (changed lanes); release run signed off at 943 and 800 ps,10.2,0,8.7,0,0,10565.9,1065282
+lane_metal_stage_545030c,lane,metal-only change: spare cells wired and changed nets routed (stage's reading at 800 ps),34.4,0,13.2,0,0,2179.6,545030c
+lane_metal_signoff_943_545030c,lane,metal-only change signed off at 943 ps (--record),154.9,0,13.3,0,0,2179.6,545030c
+lane_metal_signoff_800_545030c,lane,metal-only change signed off at 800 ps (--record),41.8,0,13.3,0,0,2179.6,545030c
+top_metal_signoff_943_545030c,top,metal-only change (changed lanes) signed off at 943 ps (--record),136.1,0,8.7,0,0,10565.9,545030c
+top_metal_signoff_800_545030c,top,metal-only change (changed lanes) signed off at 800 ps (--record),10.2,0,8.7,0,0,10565.9,545030c
