@@ -438,7 +438,7 @@ metal-only configurations, of the metal-only stage's own checks and of
        its register's output, so the bin index's nets gain no load. The slack
        at ``count_bin``, the flag registers and the new path is read before
        and after at both grades, SS and FF.
-     - ``slack`` of ``gce_lane_fast_metal``; ``build/metal/lane/slack/``
+     - ``slack`` of ``gce_lane_fast_metal``; ``runs/lane_metal_slack.txt``
      - pass: ``count_bin`` +60.4 ps before and +60.0 ps after at 800 ps and SS; ``gce_lane_fast_metal`` setup +41.8 ps as before
    * - D1
      - The departure: element 1's bits 15 to 22 are read at the inputs of
@@ -532,7 +532,7 @@ metal-only configurations, of the metal-only stage's own checks and of
      - minor
      - Fixed in part: the table gives the registers' mean and latest clock
        arrival before and after. Endpoints stay in the logs beside it.
-     - ``build/metal/lane/slack/summary.txt``
+     - ``runs/lane_metal_slack.txt``
      - done
    * - D12
      - Columns 1 and 2 have no two-input gates left.

@@ -1585,8 +1585,9 @@ The stage fails on any negative slack after the change.
      - 13.4
      - 13.2
 
-``build/metal/lane/slack/taps.txt`` gives every tapped or rewired net with its
-wire and load before and after and the slack of the sinks that it had before.
+``runs/lane_metal_slack.txt`` (``make metal-record``) gives every tapped or
+rewired net with its wire and load before and after and the slack of the
+sinks that it had before, below the table of the stage's slack.
 A net's load changes by -1.3 to +8.6 fF, since a net routed again
 can also come out shorter to its old sinks. Of the old sinks on a path to
 ``count_bin``, the worst (``eco_first_nonfinite_1/B``) keeps +170.8 ps at

@@ -62,7 +62,7 @@ Before and after
 ================
 
 The stage's reading on the late change's database and on the changed one
-(``build/metal/lane/slack/summary.txt``), slack in ps:
+(``runs/lane_metal_slack.txt``), slack in ps:
 
 .. list-table::
    :header-rows: 1

@@ -123,9 +123,11 @@ $(METAL)/src.key $(METAL_LANE)/1_logic.def: | prerequisites
 
 # The change's record in runs/, written from the stage's own lists
 .PHONY: metal-record
-metal-record: $(METAL_LANE)/final.def flow/metal/record.py
+metal-record: $(METAL_LANE)/final.def flow/metal/record.py $(METAL_LANE)/slack/summary.txt $(METAL_LANE)/slack/taps.txt
 	python3 flow/metal/record.py --instances $(METAL_LANE)/1_logic_instances.txt --nets $(METAL_LANE)/1_logic_nets.txt \
 	    --start $(ECO_LANE)/final.def --final $(METAL_LANE)/final.def --out runs/lane_metal_instances.txt
+	{ echo "# Copied by 'make metal-record' from build/metal/lane/slack/summary.txt and taps.txt"; echo; \
+	  cat $(METAL_LANE)/slack/summary.txt; echo; cat $(METAL_LANE)/slack/taps.txt; } > runs/lane_metal_slack.txt
 
 # The tapped and rewired nets, before and after, for the record
 metal-slack: $(METAL_LANE)/slack/taps.txt
