@@ -391,4 +391,6 @@ Both levels were signed off at 943 ps at commit 46fe63f (*Top: sign-off*).
 The layouts built at cccd79b, closed at 800 ps, pass all eight whole sign-off
 runs, both grades before and after the late change, and the flat timing of
 the top with its eight lanes passes at both grades (*Speed grade 1.25 GHz:
-closing at 800 ps*).
+closing at 800 ps*). After the metal-only change both levels pass their whole
+sign-off runs at both grades at 545030c, and so does the flat timing
+(*Metal-only change: saturating sums on spare cells*).
