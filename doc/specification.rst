@@ -1356,8 +1356,10 @@ alone on the late change's routed database: header bit ``[80]`` also rises
 for a saturating sum (*bannu-gce interface*, Saturating sums after the
 metal-only change). Every cell of the late change's lane keeps its master and
 place, fillers included, and its pins and outline stay as they are. Only spare
-cells and existing tie cells take new connections, and only the nets that gain
-or lose a pin are routed again. The top does not change at all.
+cells take new connections, apart from the two readers of the late change's
+set terms, whose input moves to the spare gate that adds the early set (see
+Mapping). Only the nets that gain or lose a pin are routed again. The top does
+not change at all.
 
 The RTL and test patches sit in ``eco/metal/``. ``make metal`` applies the
 late change's two patches and then these two, in that order, to its own copy
