@@ -393,4 +393,6 @@ runs, both grades before and after the late change, and the flat timing of
 the top with its eight lanes passes at both grades (*Speed grade 1.25 GHz:
 closing at 800 ps*). After the metal-only change both levels pass their whole
 sign-off runs at both grades at 545030c, and so does the flat timing
-(*Metal-only change: saturating sums on spare cells*).
+(*Metal-only change: saturating sums on spare cells*). The release run of
+commit 2454477 passed all twelve configurations under the release bars and
+gathered the hand-off described here (*Release 1.2: the run*).

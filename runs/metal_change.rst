@@ -189,17 +189,17 @@ chain), the SLVT share (4.32% and 10.25%), the histogram loop (31 cycles) and
 the held-wire comparison with sign-off's count (0 faults). Its bad inputs for
 the held wires and for the trunks' spacing fail as they must.
 
-Release run, not finished: ``make -k signoff handoff`` in a fresh clone of
-545030c with an empty build folder started at 02:26 UTC. Its build gave the
-same final DEFs as the build above, byte for byte (lane ece66a1b, top
-d8a3c170, late change 587d9437, metal-only change d52a875a, by SHA-256), and
-left the clone unmodified. By 04:47 UTC its first seven sign-off runs had
-ended in SIGNOFF PASS under the release bars (``gce_lane``,
-``gce_lane_fast``, ``gce_top``, ``gce_top_fast``, ``gce_lane_eco``,
-``gce_lane_fast_eco``, ``gce_top_eco``). The run needs about 4 h 40 min in
-all, longer than was left, so the four metal-only configurations were not
-reached under the release bars and the run has no verdict.
+Release run: a first ``make -k signoff handoff`` in a fresh clone of 545030c
+with an empty build folder rebuilt the same final DEFs as the build above,
+byte for byte (lane ece66a1b, top d8a3c170, late change 587d9437,
+metal-only change d52a875a, by SHA-256), and passed its first seven
+sign-off runs under the release bars, but was stopped by the end of its
+session before the metal-only configurations and has no verdict. The
+release run of commit 2454477 (documents and records added since 545030c)
+rebuilt the same four DEFs and passed all twelve configurations, the four
+metal-only ones included, under the release bars, with every figure equal
+to the records above (*Release 1.2: the run*).
 
-Not run here: a whole release run with a verdict (above), and a separate sign-off run of the IR drop at an early
+Not run here: a separate sign-off run of the IR drop at an early
 placement, since the change moves no cell and the lane's drop is unchanged
 (0.97% and 1.03% at 800 ps).

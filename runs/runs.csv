@@ -36,3 +36,9 @@ lane_metal_signoff_943_545030c,lane,metal-only change signed off at 943 ps (--re
 lane_metal_signoff_800_545030c,lane,metal-only change signed off at 800 ps (--record),41.8,0,13.3,0,0,2179.6,545030c
 top_metal_signoff_943_545030c,top,metal-only change (changed lanes) signed off at 943 ps (--record),136.1,0,8.7,0,0,10565.9,545030c
 top_metal_signoff_800_545030c,top,metal-only change (changed lanes) signed off at 800 ps (--record),10.2,0,8.7,0,0,10565.9,545030c
+lane_release_2454477,lane,release run signed off at 943 and 800 ps,41.7,0,12.7,0,0,2165.3,2454477
+top_release_2454477,top,release run signed off at 943 and 800 ps,10.2,0,8.7,0,0,10565.9,2454477
+lane_eco_release_2454477,lane,ECO; release run signed off at 943 and 800 ps,41.8,0,12.7,0,0,2179.6,2454477
+top_eco_release_2454477,top,ECO (changed lanes); release run signed off at 943 and 800 ps,10.2,0,8.7,0,0,10565.9,2454477
+lane_metal_release_2454477,lane,metal-only change; release run signed off at 943 and 800 ps,41.8,0,13.3,0,0,2179.6,2454477
+top_metal_release_2454477,top,metal-only change (changed lanes); release run signed off at 943 and 800 ps,10.2,0,8.7,0,0,10565.9,2454477
