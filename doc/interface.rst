@@ -45,11 +45,12 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 943 ps
+     - core clock, 943 ps at 1.06 GHz and 800 ps at 1.25 GHz
    * - ``clk_ctl``
      - in
-     - AXI4-Lite clock, 1,886 ps, ``clk`` divided by two outside the block,
-       rising edges aligned with ``clk``
+     - AXI4-Lite clock, 1,886 ps at 1.06 GHz and 1,600 ps at 1.25 GHz,
+       ``clk`` divided by two outside the block, rising edges aligned with
+       ``clk``
    * - ``rst_n``
      - in
      - core reset, active low, may assert asynchronously, synchronized to
@@ -69,10 +70,20 @@ the drain state. The per-chunk copies of the configuration are not cleared,
 because each is written at its chunk's first beat before it is read. It must
 stay low
 for at least 8 ``clk`` cycles. Two ``clk`` edges after ``rst_n`` falls,
-``s_axis_tready`` and ``m_axis_tvalid`` are low, and they stay low until at
-least 4 ``clk`` edges after ``rst_n`` rises. The first ``s_axis`` beat after
-the reset is accepted at the first edge with ``s_axis_tready`` high and starts
-chunk 0 of a new tile.
+``s_axis_tready`` and ``m_axis_tvalid`` are low. ``s_axis_tready`` rises at
+the fourth edge after ``rst_n`` rises. ``STATUS.core_in_reset`` is set at the
+third edge after ``rst_n`` falls and cleared at the third after it rises. Each
+of these comes one edge later when ``rst_n`` changes inside the setup window
+of the first synchronizer flop. The first ``s_axis`` beat after the reset is
+accepted at the first edge with ``s_axis_tready`` high and starts chunk 0 of
+a new tile.
+
+A core reset ends a drain in progress, and ``STATUS.drain_busy`` falls one
+edge after ``STATUS.core_in_reset`` rises. A chunk or drain that is leaving
+``m_axis`` stops without ``tlast``, and the first chunk header after the
+reset carries chunk sequence number 0. A beat accepted after ``rst_n`` falls
+and before ``s_axis_tready`` falls is lost, and may or may not set
+``STATUS.framing_error``.
 
 The residual memories are not cleared. After a core reset their contents are
 unknown until the next fill. The CSR registers and the AXI4-Lite interface
@@ -89,6 +100,12 @@ AXI4-Lite interface. It must stay low for at least 2 ``clk_ctl`` cycles.
 and ``s_axil_rvalid`` are low from the first ``clk_ctl`` edge at which
 ``s_axil_aresetn`` is sampled low. The first access is accepted at the first
 ``clk_ctl`` edge after ``s_axil_aresetn`` is sampled high.
+
+``STATUS.drain_busy`` and ``STATUS.core_in_reset`` show the core, and this
+reset does not change them. A drain that the core has registered goes ahead,
+also when the reset cuts its response short. A drain write that the reset
+cuts short either goes ahead or has no effect, and ``STATUS.drain_busy``
+shows which.
 
 The core keeps running. Chunks already started keep the configuration they
 captured. Chunks started after the reset capture the reset values.
@@ -273,8 +290,9 @@ AXI4-Lite slave, ``s_axil_``, on ``clk_ctl``
      - out, in
 
 A write is taken when both its address and its data have arrived, in either
-order. One write and one read can be taken in the same ``clk_ctl`` cycle. If
-both name the same register, the read returns the value before the write.
+order. A write is performed at the ``clk_ctl`` edge that raises its
+``s_axil_bvalid``. A read taken at that edge or earlier returns the value
+before the write, and a read taken later returns the value after it.
 Addresses are byte addresses and bits ``[1:0]`` are ignored. An address that
 names no register reads as 0 and ignores writes, with OKAY. Byte strobes
 apply to every writable field.
@@ -347,8 +365,15 @@ Registers
    * - 0x14
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0, with ``[0]`` and ``[2]`` following the core
      - ``[0]`` drain busy (RO), ``[1]`` framing error (W1C), ``[2]`` core in reset (RO)
+
+A write to a read-only register or field, or to ``CONTROL`` that does not
+write 1 to ``drain``, changes nothing and answers OKAY.
+
+A framing error that reaches ``STATUS`` at the edge where a write clears the
+bit leaves it set. The error of a beat accepted at least 4 ``clk`` edges
+before the clearing write's ``s_axil_bvalid`` rises is cleared.
 
 ``TOP_K``, ``BIN_BASE`` and ``TILE_BASE`` are captured for each chunk when its
 first beat leaves the top's ingress. A write whose response has completed
@@ -362,15 +387,16 @@ Drain
 
 A write of ``CONTROL.drain`` = 1 is answered once the core has registered the
 command, within 8 ``clk_ctl`` cycles. From then on ``s_axis_tready`` stays
-low. A beat accepted on ``s_axis`` before the response counts as arriving
-before the command, so a beat that starts a tile or a fill makes the drain
-complete with SLVERR. With OKAY, no beat is accepted until after the last drain
-beat. The core waits until every chunk accepted before the command has written
-back its residuals and left ``m_axis``, then sends the tile's 2,048 drain
-beats, and then accepts ``s_axis`` again. ``STATUS.drain_busy`` is high from
-the response to the last drain beat. A drain written while the gradient count
-is not a multiple of 1,024, or a fill is incomplete, or a drain is already
-busy, or the core is in reset, completes with SLVERR and has no effect.
+low. A beat accepted on ``s_axis`` before the ``clk_ctl`` edge that raises
+``s_axil_bvalid`` counts as arriving before the command, and one accepted at
+that edge or later as arriving after it. With OKAY, no beat is accepted until
+after the last drain beat. The core waits until every chunk accepted before
+the command has written back its residuals and left ``m_axis``, then sends
+the tile's 2,048 drain beats, and then accepts ``s_axis`` again.
+``STATUS.drain_busy`` is high from the response to the last drain beat. A
+drain for which, counting those beats, the gradient count is not a multiple
+of 1,024, or a fill is incomplete, or a drain is already busy, or the core is
+in reset, completes with SLVERR and has no effect.
 
 Element processing
 ==================
@@ -627,11 +653,11 @@ Timing at the ports
      - 425 ps
      - 425 ps
    * - ``s_axil_``, ``s_axil_aresetn``
-     - 850 ps of 1,886
-     - 850 ps of 1,886
+     - 850 ps of 1,886, or of 1,600 at 1.25 GHz
+     - 850 ps of 1,886, or of 1,600 at 1.25 GHz
    * - ``scan_in``, ``scan_out``, functional mode
-     - 377 ps
-     - 377 ps
+     - 377 ps, or 320 ps at 1.25 GHz
+     - 377 ps, or 320 ps at 1.25 GHz
    * - every port, shift mode (5 ns)
      - 2,000 ps
      - 2,000 ps

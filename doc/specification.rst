@@ -652,7 +652,8 @@ rules.
   every lane, and each lane registers it once more.
 * ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the second
   synchronizer flop, which falls one edge before the core reset register, so
-  both are low two edges after ``rst_n`` falls.
+  both are low two edges after ``rst_n`` falls, or three when it falls inside
+  the setup window of the first flop (*bannu-gce interface*, Core reset).
 * A clock gate's enable includes its domain's reset where the flops behind it
   carry one, so gated banks see the reset edge too. Storage without a reset
   (skid buffer, header and record entries) is gated by its writes alone.
