@@ -167,10 +167,33 @@ Port budgets
 The port delays of *bannu-gce interface* (Timing at the ports) count from the
 mean clock arrival at the block's port registers, not from the clock pin. The
 NIC must therefore balance its own registers against the block's clock
-latency at those registers. In the top's routed layout of commit 46fe63f the
-registers and the lanes are balanced to 498 ps at SS, and the ``clk_ctl``
-registers are padded to within 7 ps of it (run record of the top's first
-route). Inside the block the lanes' port budgets count in the same way. The
+latency at those registers, for each clock. The table gives that arrival in
+the released top, the layout built at cccd79b, as the sign-off command's
+clocks check measured it at both grades (``gce_top`` and ``gce_top_fast``,
+``runs/top_clock_arrival_excerpt.txt``). The two grades share the layout and
+the corners, so the figures are the same at both. The port registers of each
+clock lie within 16 ps of its mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 562
+     - 505.6 ps
+     - 368.1 ps
+     - 290.0 ps
+   * - ``clk_ctl``
+     - 119
+     - 559.0 ps
+     - 403.2 ps
+     - 310.9 ps
+
+Inside the block the lanes' port budgets count in the same way. The
 lane takes 40% of the period on its side of the pin and the top 60% (377.2 and
 565.8 ps at 943 ps, 320 and 480 ps at 800 ps).
 

@@ -627,16 +627,16 @@ from the port rather than on the taps, because the tree builder does not
 balance the gated branches below a hand-built trunk: one tree per tap left
 about 145 ps of skew on the record queue's registers in the first route. The
 lanes' insertion delay comes from their timing views, and the registers and
-the lanes are padded to a common latency (498 ps at SS in the routed top of
-46fe63f). Port budgets count
-from the mean clock arrival at the port registers, and the integration notes
-give that latency so that the NIC can balance its side.
+the lanes are padded to a common latency. Port budgets count from the mean
+clock arrival at the port registers, and the integration notes give that
+latency for the released layout (Port budgets) so that the NIC can balance
+its side.
 
 ``clk_ctl`` drives only the CSR block at the west end of the spine. Its tree
 is padded towards ``clk``'s latency at the CSR block, but the two trees share
-no buffer. With both near 498 ps at SS, 5% early and late derates leave up
-to 498 x 0.05 x 2 = 50 ps of skew that no matching removes, so hold repair
-covers the rest on the few crossing registers.
+no buffer. With ``clk_ctl`` at 559 ps at SS in the released layout, 5% early
+and late derates leave up to 559 x 0.05 x 2 = 56 ps of skew that no matching
+removes, so hold repair covers the rest on the few crossing registers.
 
 Resets
 ------
