@@ -371,9 +371,9 @@ Registers
 A write to a read-only register or field, or to ``CONTROL`` that does not
 write 1 to ``drain``, changes nothing and answers OKAY.
 
-A framing error that reaches ``STATUS`` at the edge where a write clears the
-bit leaves it set. The error of a beat accepted at least 4 ``clk`` edges
-before the clearing write's ``s_axil_bvalid`` rises is cleared.
+A write that clears ``STATUS.framing_error`` clears the error of a beat
+accepted at least 4 ``clk`` edges before its ``s_axil_bvalid`` rises. The
+error of a later beat leaves the bit set.
 
 ``TOP_K``, ``BIN_BASE`` and ``TILE_BASE`` are captured for each chunk when its
 first beat leaves the top's ingress. A write whose response has completed
@@ -386,13 +386,13 @@ Drain
 -----
 
 A write of ``CONTROL.drain`` = 1 is answered once the core has registered the
-command, within 8 ``clk_ctl`` cycles. From then on ``s_axis_tready`` stays
-low. A beat accepted on ``s_axis`` before the ``clk_ctl`` edge that raises
-``s_axil_bvalid`` counts as arriving before the command, and one accepted at
-that edge or later as arriving after it. With OKAY, no beat is accepted until
-after the last drain beat. The core waits until every chunk accepted before
-the command has written back its residuals and left ``m_axis``, then sends
-the tile's 2,048 drain beats, and then accepts ``s_axis`` again.
+command, within 8 ``clk_ctl`` cycles. A beat accepted on ``s_axis`` before the
+``clk_ctl`` edge that raises ``s_axil_bvalid`` counts as arriving before the
+command, and one accepted at that edge or later as arriving after it. With
+OKAY, ``s_axis_tready`` stays low from the response until after the last drain
+beat. The core waits until every chunk accepted before the command has
+written back its residuals and left ``m_axis``, then sends the tile's 2,048
+drain beats, and then accepts ``s_axis`` again.
 ``STATUS.drain_busy`` is high from the response to the last drain beat. A
 drain for which, counting those beats, the gradient count is not a multiple
 of 1,024, or a fill is incomplete, or a drain is already busy, or the core is
